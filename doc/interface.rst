@@ -337,8 +337,16 @@ Staged words for the next load (aid words in 2\ :sup:`-40` cycle per sample and
 
 A beam that is not tracking at the closing group gets a record with ``m`` computed with
 ``offset = 0`` and no slip test, but its loop state and history are not written, and its staged
-words are ``freq = 0``, ``rate = 0`` and ``code_rate = CODE_NOMINAL``. A beam that will start
-at the next load is staged as a tracking beam whose loop state is not valid, so ``corr = 0``.
+words are ``freq = 0``, ``rate = 0`` and ``code_rate = CODE_NOMINAL``.
+
+A beam that starts at a load has been correlated with its old NCO words until then, so the walk
+right after that load treats it as not tracking for its record (tracking bit clear, no loop state
+or history written), but stages it as a tracking beam with ``corr = 0``. The walk before the load
+stages the starting beam the same way. Its first record with the tracking bit set is that of the
+first epoch that it tracks from the first sample.
+
+When the loop state is not valid, ``acc1``, ``acc2``, ``offset``, ``IPprev`` and ``QPprev`` are
+taken as zero and ``fe = 0``. The ``pe`` terms of the carrier loop still apply.
 
 Measured phase and cycle slips: ``m = phase + (sext48(pe) << 16) + (offset << 32)`` (48 bits),
 with ``offset`` the beam's 16-bit slip offset (0 when not valid). When the beam's history depth
@@ -351,9 +359,10 @@ After the beam, the engine writes back ``acc1``, ``acc2``, ``(IP, QP)`` and ``of
 state-valid bit, and sends the beam's record.
 
 A beam is tracking from the load at which it starts until a stop. The state-valid bit and the
-history depth are cleared by reset, by the load at which a beam starts and by a stop. Each beam
-has an aid-written bit per parity, set by its ``AID_HI`` write and cleared when the walk uses
-that parity. Without it the aid is taken as zero and the record's aid-missing flag is set.
+history depth are cleared by reset, by the load at which a beam starts and by a stop. A stop
+leaves a pending start in place. Each beam has an aid-written bit per parity, set by its
+``AID_HI`` write. Every walk clears the bits of the parity that it uses, for every beam. Without
+the bit the aid is taken as zero and the record's aid-missing flag is set.
 
 Measurement record (meas_*)
 ---------------------------
@@ -404,7 +413,7 @@ One record of seven words per beam per epoch, beams 0 to 7 in order, ``meas_last
      - ``m[47:32]``
    * -
      - 15:0
-     - sample count of the epoch minus one
+     - sample count of the epoch minus one, in 16 bits (0xFFFF for an epoch with no sample)
    * - 3
      - 31:16, 15:0
      - IP, QP (scaled)
@@ -485,8 +494,9 @@ cycle after the write.
 
 Aid words written during epoch E go to parity (E+1) mod 2 and are used by the walk after the
 closing group of epoch E, whose staged words load at the closing group of epoch E+1. ``AID_LO``
-must come directly before ``AID_HI`` of the same beam; a reset clears the held low half. A write
-of ``AID_HI`` with no held low half is ignored.
+must come directly before ``AID_HI`` of the same beam. The cluster holds one low half, whatever
+beam it was written for; ``AID_HI`` uses and clears it, and a reset clears it. A write of
+``AID_HI`` with no held low half is ignored.
 
 Host packets (host_in_*)
 ------------------------
@@ -513,7 +523,9 @@ The check word is the bitwise inverse of the XOR of the header and every payload
 decoder stages the whole packet and writes it only after the check matches. A packet with a
 wrong check word or type 3 is dropped and counted, and the decoder hunts for the next word whose
 top byte is 0x5A. A knot table packet carries two or four payload words, low half first, and
-writes one 64-bit word per pair at table address ``a/2`` and the next.
+writes one 64-bit word per pair at table address ``a/2`` and the next. An unpaired last word
+is ignored, and so are knot addresses from 512 and cluster addresses from 0x1000 on. A packet cut
+by a host-side reset is dropped without being counted.
 
 A type 0 packet is sent on the cluster bus as one burst. The arbiter grants the decoder and the
 interpolator in turn, and a grant holds until the burst or the aid word pair is complete.
@@ -528,9 +540,10 @@ sample squared).
 
 During epoch E, for every beam enabled in ``AID_ENABLE``, the interpolator computes the aid for
 the NCO load at the closing group of epoch E+1 and writes it to the cluster as ``AID_LO`` then
-``AID_HI``. With ``t = E + 2 - KNOT_EPOCH0`` (unsigned), ``j = t >> KNOT_SHIFT`` and
-``u = (t mod 2^KNOT_SHIFT) << (16 - KNOT_SHIFT)`` (Q16); no aid is written when ``t`` is negative
-or ``j > 14``. With ``u2 = (u*u) >> 16``, ``u3 = (u2*u) >> 16`` and the Q16 basis
+``AID_HI``. With ``t = E + 2 - KNOT_EPOCH0`` in 32 bits, ``j = t >> KNOT_SHIFT`` and
+``u = (t mod 2^KNOT_SHIFT) << (16 - KNOT_SHIFT)`` (Q16); no aid is written when bit 31 of ``t``
+is set or ``j > 14``. The knot tables are not reset, so the host writes the knots before it
+enables a beam's aids. With ``u2 = (u*u) >> 16``, ``u3 = (u2*u) >> 16`` and the Q16 basis
 ``h00 = 2u3 - 3u2 + 65536``, ``h10 = u3 - 2u2 + u``, ``h01 = 3u2 - 2u3``, ``h11 = u3 - u2``, and
 slopes ``S = (R * KNOT_SAMPLES) >>> 16``:
 
