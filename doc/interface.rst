@@ -215,6 +215,8 @@ Samples, slot groups and epochs
 -------------------------------
 
 Each cluster has ``LANES`` = 2 correlator lanes and 8 beams. Lane L serves beams 4L to 4L+3.
+``LANES`` = 1 is kept for size trials: the cluster then has beams 0 to 3 only and sends their
+four records, and the memory maps stay as they are.
 A slot group is started by a cycle in which the port register holds ``smp_valid`` or ``epoch``.
 It occupies the next four cycles, slots 0 to 3, and in slot k lane L serves beam 4L+k.
 
@@ -465,7 +467,7 @@ loop engine holds the loop-state memory. Unlisted addresses ignore writes.
      - ``BEAM_START``
      - 8
      - 
-     - write 1 to arm beam b; it starts at the load after the next closing group
+     - write 1 to arm beam b; see below for when it starts
    * - 0x009
      - ``BEAM_STOP``
      - 8
@@ -636,7 +638,7 @@ crossing that it touches.
 * ``rst_host_n`` alone: the inbound FIFO and the measurement FIFO are emptied on both sides, the
   decoder returns to the hunt and drops a packet in progress, and the packer drops the record in
   progress. ``host_in_ready`` and ``host_out_valid`` stay low until both sides are out of reset.
-* ``rst_core_n``: every core register, both clusters' loop state bits and all FIFOs are reset;
+* ``rst_core_n``: every core register, every cluster's loop state bits and all FIFOs are reset;
   the ADC and host sides see it as above.
 
 A sample FIFO overflow also stops every beam. A stopped beam keeps producing records with the

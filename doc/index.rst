@@ -1,0 +1,9 @@
+Pennywort-CPT
+=============
+
+.. toctree::
+   :maxdepth: 2
+
+   plan
+   interface
+   design_review

@@ -1,0 +1,678 @@
+Pennywort-CPT plan
+==================
+
+Pennywort-CPT tracks the carrier phase of 32 LEO beams for the receiver's timebase. It is built
+in IHP SG13G2 and runs at 137.5 MHz. Complex 8+8-bit ADC samples arrive at 32 MS/s on
+``clk_adc``, cross into ``clk_core`` through an asynchronous FIFO and are sent to four identical
+beam clusters (``beam_cluster``, instances ``u_cluster0`` to ``u_cluster3`` from west to east).
+Each cluster correlates each sample against the replicas of its eight beams. After every epoch
+strobe it runs a carrier loop, a code loop, a cycle-slip check and a measurement step for each
+beam. The top level (``cpt_top``) holds the logic common to all four:
+
+* the ADC sample FIFO and the sample sequencer that feeds all four clusters,
+* the host inbound FIFO and the configuration-packet decoder,
+* the dynamics interpolator with its two knot tables, which writes each beam's aid words,
+* the measurement packer, which fills the two-port measurement FIFO towards ``clk_host`` and
+  sends the phase-offset record to the timebase.
+
+What is seen at the ports and registers, with its formulas, is specified in *Pennywort-CPT
+interface*. The findings of the design review and their fixes are listed in *Pennywort-CPT
+design review*.
+
+Data flow
+---------
+
+Samples enter on the west edge and are written into a 16-word FIFO of flops on ``clk_adc``. The
+sample sequencer on ``clk_core`` reads one sample per slot group, and ``smp_*`` is driven to all
+four clusters straight from the FIFO storage through the read mux, which is selected by the
+registered read pointer. Each cluster registers the sample at its north pins and runs it through
+two correlator lanes. Raw sums, phase and code state are captured at the closing group of each
+epoch. The loop engine then walks the eight beams, writes their staged NCO words and sends one
+record per beam on ``meas_*``.
+
+Configuration arrives as packets on the north host link. The decoder checks and stages each
+packet, and a single arbiter shares the cluster configuration bus between the decoder, the
+interpolator's aid pairs and the stop-all broadcast. Records leave through the packer into the
+measurement FIFO and out on ``host_out_*``. Each tracked beam record also yields one
+``tb_phase`` word on the east edge.
+
+Throughput
+~~~~~~~~~~
+
+One sample every four ``clk_core`` cycles gives the capacity:
+
+* 137.5 MHz / 4 = 34.375 MS/s against 32 MS/s in, so the read side has 7.4% in hand.
+* Per 1 ms epoch this is 34,375 slot groups for 32,000 samples and one epoch group.
+
+Because the read side is faster than the write side, the ADC FIFO holds only the crossing
+latency. A written sample is visible to the read side after at most three ``clk_core`` cycles
+(sampling edge and two synchroniser stages), then waits at most four cycles for a free group, and
+an epoch group can delay it by four more. That is 11 cycles, or 80 ns, which is under three ADC
+samples, so 16 words leave 13 words of margin. The FIFO can overflow only if ``clk_core`` is
+slow or stopped.
+
+Sample slots and pipeline
+-------------------------
+
+The timebase corrects a fixed sample-to-dump delay, so the delay must be the same for all beams
+and is limited to five ``clk_core`` register stages, port registers included. The first
+``clk_core`` register that holds a sample is the cluster's port register. The top has no
+broadcast register on this path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - register
+     - lane 0 beam
+     - lane 1 beam
+   * - 1
+     - cluster port register (``smp_i``, ``smp_q``, ``smp_valid``, ``epoch``)
+     -
+     -
+   * - 2
+     - slot 0 accumulators
+     - 0
+     - 4
+   * - 3
+     - slot 1 accumulators
+     - 1
+     - 5
+   * - 4
+     - slot 2 accumulators
+     - 2
+     - 6
+   * - 5
+     - slot 3 accumulators
+     - 3
+     - 7
+
+In each slot the held sample is multiplied by the beam's replica (8-bit sample by 6-bit signed
+table value), the early, prompt and late chips are applied and the six products are added into
+30-bit saturating accumulators in a single cycle. Partial products and the old sum go through one
+carry-save tree and a single carry-propagate adder. The replica and chips for each slot wait in a
+register before the slot starts, so no NCO logic is on this path. It is still the cluster's
+longest single-cycle path, and we give it a late clock offset (see Scheduled offsets).
+
+The NCO bank is one ring of four beam states per lane. A beam's state passes the adders once
+every four cycles, so each wide add (phase 48 bits, frequency 48 bits, code fraction 32 bits) is
+split over two ring stages with a registered carry, and the load mux sits at the ring entry. This
+removes the one-cycle recurrence of the NCO update and keeps each lane's sine and cosine lookup
+on its own ring, with no fan-out across lanes.
+
+The loop engine is sequential and clock-gated when idle. It has priority on both cluster SRAMs,
+so the cycle at which each beam's staged words are written does not depend on host traffic. Its
+walk must end before the next closing group. We aim for a walk under 2,000 cycles and the
+interpolator's 32 aid computations also under 2,000 cycles, so both fit within the minimum epoch
+of 4,096 cycles with room for ``cfg_ready`` and ``meas_ready`` stalls.
+
+Memories
+--------
+
+All eleven memories are kit macros from the IHP SRAM library, each behind a wrapper
+(``cpt_sram_256x64``, ``cpt_sram_64x64``, ``cpt_sram_2p_256x32``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - kit macro
+     - size (um)
+     - clock
+     - place
+   * - ``u_cluster*/u_history`` (x4)
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 784.48 x 118.78
+     - ``clk_core``
+     - cluster west side, south, rotated, pins east
+   * - ``u_cluster*/u_loopstate`` (x4)
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 784.48 x 64.36
+     - ``clk_core``
+     - cluster east side, south, rotated, pins west
+   * - ``u_dyn_table0``, ``u_dyn_table1``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 784.48 x 118.78
+     - ``clk_core``
+     - top, north edge, R0, pins south
+   * - ``u_meas_fifo``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 702.83 x 136.97
+     - A ``clk_core``, B ``clk_host``
+     - top, north-east, R0, pins south
+
+Word maps at ``LANES`` = 2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - address
+     - contents
+   * - history
+     - {beam[2:0], E mod 32}
+     - bits 47:0 the repaired measured phase ``m``
+   * - loop state
+     - {beam[2:0], word[2:0]}
+     - word 0 and 1 aid parity 0 and 1 ({rate, Doppler}), word 2 {``acc1``, ``acc2``},
+       word 3 {``IPprev``, ``QPprev``, ``offset``, 0}, words 4 to 7 unused
+   * - knot table t
+     - 16 (n mod 16) + j for beam n of table n / 16
+     - {R[63:32], D[31:0]}
+   * - measurement FIFO
+     - low 8 bits of the 9-bit write and read pointers (Gray coded across the crossing)
+     - record words
+
+The wrappers tie A_DLY and B_DLY to 1, all BIST inputs to 0 and the bit masks to all ones. Each
+address, control and write-data bit comes straight from a register beside the macro's pin edge,
+and read data is captured by registers beside the DOUT pins, so logic sits only between those
+register rows.
+
+The kit characterises its fast SRAM views at 1.32 V and -55 C, not at -40 C. We use the -55 C
+views in the fast corner at -40 C, as they are the nearest that the kit provides. Timing at the
+macro pins in that corner is therefore 15 C colder than the standard cells around it.
+
+The measurement FIFO holds one epoch of records: 32 beams x 7 words + 3 status words = 227 of
+256 words. The host drains that in 227 x 20 ns = 4.5 us, well inside the shortest epoch
+(4,096 x 7.2727 ns = 29.8 us).
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - period
+     - mode
+     - tree
+   * - ``clk_core``
+     - east
+     - 7.2727 ns (137.5 MHz)
+     - func
+     - placed trunk to the band centre, a tap at each cluster's clock pin, top leaves
+   * - ``clk_adc``
+     - west
+     - 31.25 ns (32 MHz)
+     - func
+     - small local tree at the west end of the band
+   * - ``clk_host``
+     - north
+     - 20 ns (50 MHz)
+     - func
+     - small local tree beside the host pins and the FIFO's B port
+   * - ``clk_scan``
+     - north
+     - 40 ns (25 MHz)
+     - shift
+     - through the three root muxes onto all trees
+
+There are two modes. In ``func`` the three functional clocks are asynchronous to each other and
+``test_mode`` is 0. In ``shift`` ``test_mode`` is 1 and a clock mux at each domain root
+(``u_clkmux_core``, ``u_clkmux_adc``, ``u_clkmux_host``) selects ``clk_scan``. The kit has no
+dedicated clock mux, so the wrapper ``cpt_clock_mux`` uses ``sg13g2_mux2_1``. The cluster's
+``clk_core`` pin receives the muxed core clock and is named ``clk_scan`` in the shift mode
+constraints.
+
+Clock gates are the kit's scan gate (``sg13g2_slgcp_1``) behind ``cpt_clock_gate``, with its
+test enable on ``scan_en``. The accumulator banks are gated per slot and the loop engine is gated
+when idle.
+
+The crossings are the ADC FIFO, the host inbound FIFO, the measurement FIFO and single-bit
+synchronisers (``cpt_sync_bit``, two flops with nothing between them). Each crossing is bounded
+with ``set_max_delay -ignore_clock_latency`` and a false hold path. The one crossing that is not
+a synchroniser is the FIFO storage to the clusters' ``smp_*`` port registers. An entry is written
+at least two ``clk_core`` cycles before its write pointer reaches the read side, so we bound this
+path to one ``clk_core`` period.
+
+Insertion delay and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Targets at the slow corner:
+
+* inside a cluster, at most 2.7 ns from its ``clk_core`` pin to any register,
+* through the hierarchy, at most 5.1 ns from the top's ``clk_core`` pin to any cluster register,
+  which leaves the trunk 5.1 - 2.7 = 2.4 ns,
+* a working target of 4.3 ns through the hierarchy, so the trunk has about 1.6 ns when the
+  cluster uses its whole 2.7 ns.
+
+The working target keeps the chip's balancing small, because the chip clocks its timebase and
+host logic at the block's mean arrival (see Timing budgets). The trunk runs about 1.6 mm from the
+east pin to the band centre and about 1.2 mm on to the farthest tap at ``u_cluster0``.
+
+Skew stays within 0.6 ns per domain, apart from scheduled offsets. The top's registers are
+balanced to the clusters' registers, taking each cluster's internal latency from its timing view.
+Registers on port paths stay close to the mean arrival, so no offset is scheduled on them.
+
+Scheduled offsets
+~~~~~~~~~~~~~~~~~
+
+An offset is at most 1.0 ns, has a written reason, and is applied after the tree by a script:
+``insert_buffer -load_pins`` for a late offset, an upstream tap plus trim for an early one. The
+schedule lists each offset's clock pin, the path it serves and its intended and achieved value at
+slow and at fast. Each achieved value must lie within 100 ps of its intent. The offsets are made
+of kit buffers, whose delay at fast is about 0.45 of that at slow (``sg13g2_buf_4``, 0.108 ns
+against 0.051 ns at light load), so the fast intent is 0.45 times the slow one.
+
+The starting set:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock pins
+     - direction
+     - intent slow
+     - intent fast
+     - path served
+   * - each SRAM clock (``A_CLK``, and ``B_CLK`` of ``u_meas_fifo``)
+     - early
+     - 0.90 ns
+     - 0.40 ns
+     - hold at the SRAM inputs, and the read path
+   * - accumulator banks of both lanes (and dump registers loaded from the same adder)
+     - late
+     - 0.50 ns
+     - 0.23 ns
+     - sample to accumulator
+
+Loop-engine register rows get an offset only where a timing report shows that a path needs it,
+and each one is added to the schedule with its reason.
+
+The SRAM offset comes from the kit's Liberty for RM_IHPSG13_1P_256x64_c2_bm_bist and
+RM_IHPSG13_1P_64x64_c2_bm_bist. We take ``sg13g2_sdfrbpq_1`` as the register beside the pins, with
+a clock-to-output of about 0.40 ns at slow and 0.17 ns at fast.
+
+* Input hold at slow. DIN needs up to 1.05 ns (ADDR 0.85 ns). With 0.05 ns uncertainty and 5%
+  early derate, 1.05 + 0.05 - 0.95 x 0.40 = 0.72 ns is missing without an offset. With 0.90 ns
+  early the slack is +0.18 ns, less 5% of the offset, so about +0.13 ns.
+* Input hold at fast. DIN needs up to 0.42 ns (ADDR 0.34 ns), so 0.42 + 0.05 - 0.95 x 0.17 =
+  0.31 ns is missing. The offset of 0.40 ns leaves +0.09 ns, or about +0.07 ns after derate.
+* Input setup. The WEN and MEN setup is at most 0.45 ns at slow (ADDR and DIN setups are
+  negative), so the registers beside the pins have 7.27 - 0.22 - 0.90 - 0.45 - 0.40 = 5.3 ns to
+  spare.
+* Read path at slow. Access is 5.15 to 5.46 ns over the table's slew and load range, or
+  5.46 x 1.05 = 5.73 ns derated. With a capture setup of about 0.35 ns and a short wire, the
+  slack is 7.27 - 0.22 - 5.73 - 0.35 = 0.97 ns without the offset and 1.87 ns with it.
+
+The two-port FIFO is slower (5.25 to 5.57 ns), but it is read on its B port in ``clk_host``,
+which has 20 ns, so its clocks are early only for input hold. The early clock turns about 150
+SRAM input pins per cluster from hold-buffer work into positive slack at both corners, which
+keeps the hold-buffer area well inside its budget.
+
+The accumulator offset buys 0.50 ns for the slot's multiply-accumulate. An accumulator feeds
+only its adder, which sees the same offset at both ends, and the dump capture, which is a
+short mux path. The cost is 0.50 ns (0.23 ns at fast) more hold on paths from unshifted
+registers into the accumulators, mainly the slot controls and the restart to zero, which may need
+a few hold buffers.
+
+Resets
+------
+
+Each domain has a reset (``rst_core_n``, ``rst_adc_n``, ``rst_host_n``) with a synchroniser
+(``cpt_reset_sync``) at each level, and each cluster synchronises ``rst_n`` again. A reset is
+asserted asynchronously and released through two synchronous stages. In ``test_mode`` the
+synchronised reset is bypassed, so shift is undisturbed. Each side of a crossing also brings the
+other side's raw reset in through a synchroniser of its own, so both sides are held in reset
+while either reset is asserted. What each reset alone does at the ports is given in
+*Pennywort-CPT interface*, Resets.
+
+All clocks must run while a reset is held. The minimum length is set by the slowest crossing
+that a reset must clear, ``clk_adc`` to ``clk_core``. Allowing for a synchroniser that takes one
+extra cycle to resolve, each direction takes four cycles of the receiving clock:
+
+* far side enters reset: 4 x 31.25 ns = 125.0 ns (for ``rst_core_n``, seen by the ADC side),
+* the far side's cleared pointer reaches the near side while it is still in reset:
+  4 x 7.27 ns = 29.1 ns,
+* total 154.1 ns. The host crossing takes 4 x 20 + 4 x 7.27 = 109.1 ns.
+
+We specify 250 ns, eight ``clk_adc`` cycles, which is 1.6 times the worst case. The testbench
+uses that length.
+
+Timing budgets
+--------------
+
+Setup is checked at slow (1.08 V, 125 C) and hold at slow and fast (1.32 V, -40 C), with
+extracted parasitics and 5% OCV early and late, in both modes. Uncertainty is 220 ps for setup
+and 50 ps for hold. The ``clk_core`` period is 1 / 137.5 MHz = 7.2727 ns, so a register-to-register
+path has 7.2727 - 0.22 = 7.05 ns before derates.
+
+Port budgets count from the mean clock arrival at the block's registers (``at_mean_arrival``),
+not from the clock pin. The integration notes give the block's mean ``clk_core`` latency at slow
+and fast, and the chip clocks its timebase and host logic at that arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - budget outside
+     - left inside (less 0.22 ns)
+   * - ``tb_epoch`` in
+     - ``clk_core``
+     - 3.6 ns
+     - 3.45 ns to the port register
+   * - ``tb_phase``, ``tb_phase_valid`` out
+     - ``clk_core``
+     - 2.9 ns
+     - 4.15 ns from the register
+   * - ``host_in_*`` in
+     - ``clk_host``
+     - 10 ns
+     - 9.78 ns
+   * - ``host_out_*``, ``host_in_ready`` out
+     - ``clk_host``
+     - 8 ns
+     - 11.78 ns
+   * - ``adc_*`` in
+     - ``clk_adc``
+     - 14 ns
+     - 17.03 ns
+   * - cluster inputs and outputs
+     - ``clk_core``
+     - 4.0 ns
+     - 3.05 ns
+
+Counted from the pin instead, a 5.1 ns tree plus about 0.4 ns clock-to-output would leave
+``tb_phase`` 1.1 to 1.7 ns short of its 2.9 ns output delay, which is why the mean arrival is the
+reference.
+
+The cluster budget is part of the project's configuration, not a locked limit. Each input is
+registered at the pin and each output driven from a register, so the cluster needs far less than
+its 3.05 ns. The top has the 4.0 ns outside the cluster for its register, the buffered wire
+across the band and the cluster's input pin. The longest such wire runs from the sample read mux
+near the band centre to the pin row of ``u_cluster0`` or ``u_cluster3``, about 1.2 mm along the
+band. The flat timing script checks the whole register-to-register path across the boundary
+against one period.
+The epoch strobe and the sample bus reach all four clusters in the same cycle.
+
+Hold buffers stay under 8% of the standard-cell area of each level at the fast corner. At the
+estimates below that is 0.08 x 595,000 = 47,600 um2 in a cluster and 0.08 x 252,000 =
+20,200 um2 at the top.
+
+Floorplan
+---------
+
+The floorplan is derived from the register list. The first synthesis replaces these estimates
+(see Measured at first synthesis), and the outline is fixed at RTL freeze.
+
+Cluster registers
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - calculation
+     - flops
+   * - accumulators
+     - 8 beams x 6 x 30 bits
+     - 1,440
+   * - raw dump values
+     - 8 x 6 x 30
+     - 1,440
+   * - NCO state
+     - 8 x 192 (48 + 48 + 20 + 32 + 32 + 10 + 2)
+     - 1,536
+   * - staged NCO words
+     - 8 x 100 (48 + 20 + 32)
+     - 800
+   * - captured phase and code
+     - 8 x 64 (48 + 10 + 6)
+     - 512
+   * - SRAM register rows
+     - address, control, write and read data of two macros
+     - 280
+   * - port registers
+     -
+     - 100
+   * - loop engine and configuration
+     -
+     - 600
+   * - total
+     -
+     - 6,708
+
+Cluster area
+~~~~~~~~~~~~
+
+Every flop is a scan flop, at 55 to 64 um2 each. The kit's smallest scan flop
+(``sg13g2_sdfrbpq_1``) is 63.5 um2, so we size on the upper figure.
+
+* flops: 6,700 x 64 = 428,800 um2 (368,500 um2 at 55 um2),
+* other logic: the earlier estimate's 12,400 logic cells at about 10.5 um2 = 130,000 um2, plus
+  read muxes for the dump and capture registers, 30 x 47 + 64 x 7 = 1,858, so about 2,000
+  ``sg13g2_mux2_1`` at 18.1 um2 = 36,000 um2,
+* cells: 6,700 + 14,400 = 21,100, with 595,000 um2 of cell area,
+* SRAM: 784.48 x 118.78 + 784.48 x 64.36 = 143,700 um2,
+* area at 56%: (595,000 + 143,700) / 0.56 = 1,319,000 um2.
+
+The top keeps the earlier estimate, as the additions of the specification sit in the clusters:
+
+* cells: 12,000 x 21 um2 = 252,000 um2,
+* SRAM: 2 x 93,180 + 702.83 x 136.97 = 282,600 um2,
+* area at 56%: (252,000 + 282,600) / 0.56 = 954,700 um2.
+
+Utilisation at each level is its cells and SRAMs over its area. For the top that area is
+the band, the core less the cluster outlines and the plain channels.
+
+Outline
+~~~~~~~
+
+The four clusters sit in one row along the south edge with 20 um plain channels between them, and
+the top band lies above them across the full width. With cluster width w and height h, core width
+W and height H, and band height b:
+
+* W = 4w + 3 x 20, w x h = 1,319,000, W x b = 954,700, W = 1.6 H,
+* which solves to w = 780 um, h = 1,690 um, W = 3,180 um, b = 300 um, H = 1,990 um,
+* W / H = 3,180 / 1,990 = 1.60.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - estimate
+   * - cluster
+     - 780 x 1,690 um
+   * - top band
+     - 3,180 x 300 um
+   * - core
+     - 3,180 x 1,990 um
+
+Placement
+~~~~~~~~~
+
+The SRAMs are 784.48 um long, more than a cluster is wide, so each cluster's two SRAMs stand
+rotated as vertical strips in its southern 800 um. The history memory is against the west side
+with its pins facing east, and the loop-state memory against the east side with its pins facing
+west. That leaves 780 - 118.8 - 64.4 = 597 um between the strips for the loop engine. The lanes,
+NCO rings and port registers fill the northern 890 um next to the pins, so data flows from north
+to south. The broadcast sample bus meets only the northern part and never has to cross a strip,
+whose Metal1 to Metal4 are blocked.
+
+In the top band the three SRAMs line the north edge in R0 with their pins facing south into the
+logic. The sample bus, configuration bus and measurement ports run along the band and cross no
+SRAM. The sample FIFO's read side sits near the band centre, above the gap between ``u_cluster1``
+and ``u_cluster2``. The 2,272 um of SRAM leave 908 um of the north edge free, and the band has
+300 - 137 = 163 um of logic rows under the tallest macro.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - edge
+     - signal pins
+     - span
+   * - cluster
+     - north
+     - 111 (all ports)
+     - 780 um
+   * - top
+     - west
+     - 19 (``adc_*``, ``clk_adc``, ``rst_adc_n``)
+     - west end of the band, 300 um
+   * - top
+     - north
+     - 113 (``host_*``, ``clk_host``, ``rst_host_n``, scan and ``test_mode``)
+     - between the SRAMs, 908 um
+   * - top
+     - east
+     - 68 (``tb_*``, ``clk_core``, ``rst_core_n``)
+     - east end of the band, 300 um
+
+Routing and power
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - signal layers
+     - power grid
+     - supply pins
+   * - cluster
+     - Metal1 to Metal5
+     - Metal1 rails, Metal5 straps (east-west), TopMetal1 straps (north-south)
+     - TopMetal1
+   * - top
+     - Metal1 to TopMetal1, TopMetal1 in the band only
+     - Metal1 rails, TopMetal1 straps in the band, TopMetal2 straps (east-west) and ring over
+       the whole core
+     - TopMetal2
+
+The rotated SRAMs' Metal4 supply stripes run east-west, so the cluster's TopMetal1 straps cross
+them and connect through via stacks to Metal5. The top's TopMetal2 straps join each cluster on
+its TopMetal1 pins.
+
+TopMetal2 lines wider than 5 um keep 5 um apart where they run side by side for more than 50 um
+(the kit's rule TM2.bR), in straps and rings alike. Each grid line stays within the DC limits of
+the kit's technology LEF (Metal1 1 mA/um, Metal2 to Metal5 2 mA/um, TopMetal1 15 mA/um,
+TopMetal2 16 mA/um). The 3% static IR-drop budget is split 1.5% to each level, since the drops
+add. Strap widths and pitches are set from the static IR analysis of the first placed database,
+with the activity of the workload run.
+
+Measured at first synthesis
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below replace the estimates above once the first synthesis has run. The floorplan is
+then re-derived from them.
+
+Run: not yet recorded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - estimate
+     - measured
+   * - cluster flops
+     - 6,700
+     - not yet measured
+   * - cluster cells
+     - 21,100
+     - not yet measured
+   * - cluster cell area
+     - 595,000 um2
+     - not yet measured
+   * - top cells (own)
+     - 12,000
+     - not yet measured
+   * - top cell area
+     - 252,000 um2
+     - not yet measured
+   * - cluster outline
+     - 780 x 1,690 um
+     - not yet measured
+   * - core outline
+     - 3,180 x 1,990 um
+     - not yet measured
+
+Correlator lanes
+----------------
+
+The parameter ``LANES`` sets the correlator lanes per cluster, and each lane serves four beams.
+The planned value is 2. The RTL supports 1 and 2 with the fixed memories. At ``LANES`` = 1 the
+maps scale up to 64 history epochs, 16 state words and 32 knots per beam.
+
+Three lanes do not fit. With 12 beams per cluster and 48 in all, the fixed memories would need:
+
+* history: 12 x 32 = 384 words against 256,
+* loop state: 12 x 8 = 96 words against 64,
+* knots: 48 x 16 = 768 words against 2 x 256 = 512,
+* records: 48 x 7 = 336 words per epoch against a 256-word FIFO.
+
+Three lanes would need the next kit macros and a new floorplan. That is an architecture change
+with its own review, taken up only if the first synthesis at 2 lands far under size. No bench
+overrides the parameter.
+
+Scan
+----
+
+Every flop is a scan flop. Chains are stitched after synthesis.
+
+* Each cluster has four chains, all on ``clk_core``, of about 6,700 / 4 = 1,680 flops. One load
+  at 25 MHz takes 1,680 x 40 ns = 67 us.
+* The top has four chains of its own: chain 16 on ``clk_adc``, 17 on ``clk_host``, and 18 and 19
+  on ``clk_core``.
+* No chain crosses a domain, so no lockup latch is needed.
+* No chain ends on a synchroniser's first stage. That flop captures an asynchronous value, which
+  would reach ``scan_out`` with no stage to settle in.
+
+The chain numbering at the top ports is given in *Pennywort-CPT interface*, Top level ports.
+
+Verification
+------------
+
+The specification and a Python reference model come before the RTL. The model is bit-exact at the
+sample, dump and record level and follows *Pennywort-CPT interface* step by step.
+
+The self-checking top-level testbench is written from the specification by someone other than
+the RTL's author. It drives only the top's ports, runs short epochs of at least 4,096 cycles and
+compares each record word and ``tb_phase`` word with the model. Its runs cover:
+
+* the sustained workload at the nominal clocks with all 32 beams tracking, which also gives the
+  activity for power,
+* capacity, with the ADC side saturated, printing ``FIGURE cycles_per_sample``, which must be
+  4.0 or less,
+* each reset alone, all together, mid-traffic, at the minimum length of 250 ns, from a random
+  start state, in each cycle of a transfer between clocks, and with an access in the first cycle
+  after each reset ends,
+* malformed packets, host back-pressure past an epoch and a cycle slip,
+* each case of the design review.
+
+Sign-off runs the bench on the RTL and the netlists, with coverage and mutants. Surviving mutants
+get better tests.
+
+The project's scripts cover what the sign-off command does not measure. Each one fails when its
+input is missing or its tool does not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - script checks
+     - limit
+   * - scan shift simulation through each chain of the scan-inserted netlist
+     - each bit comes out as shifted in
+   * - four-state simulation (Icarus) after reset
+     - no control output unknown
+   * - flat timing of the top with its clusters
+     - setup and hold met at slow and fast across the boundary
+   * - utilisation per level
+     - 56% or less
+   * - channels between clusters
+     - 20 um or less
+   * - ``clk_core`` insertion delay at slow
+     - 2.7 ns in a cluster, 5.1 ns through the hierarchy
+   * - skew per domain, scheduled offsets aside
+     - 0.6 ns or less
+   * - offset schedule
+     - each offset at most 1.0 ns with a reason, achieved within 100 ps of intent at slow and fast
+   * - hold-buffer area per level at fast
+     - under 8% of standard-cell area
+   * - TopMetal2 spacing
+     - 5 um where a line is wider than 5 um and the run is over 50 um
+   * - current density in the grid
+     - within the LEF's DC limits
