@@ -362,7 +362,8 @@ state-valid bit, and sends the beam's record.
 
 A beam is tracking from the load at which it starts until a stop. The state-valid bit and the
 history depth are cleared by reset, by the load at which a beam starts and by a stop. A stop
-leaves a pending start in place. Each beam has an aid-written bit per parity, set by its
+also cancels the beam's start if one is armed or staged. A staged start still reloads the NCO
+(phase, code and seed) at its load, but the beam does not become tracking. Each beam has an aid-written bit per parity, set by its
 ``AID_HI`` write. Every walk clears the bits of the parity that it uses, for every beam. Without
 the bit the aid is taken as zero and the record's aid-missing flag is set.
 
@@ -496,9 +497,10 @@ cycle after the write.
 
 Aid words written during epoch E go to parity (E+1) mod 2 and are used by the walk after the
 closing group of epoch E, whose staged words load at the closing group of epoch E+1. ``AID_LO``
-must come directly before ``AID_HI`` of the same beam. The cluster holds one low half, whatever
-beam it was written for; ``AID_HI`` uses and clears it, and a reset clears it. A write of
-``AID_HI`` with no held low half is ignored.
+must come directly before ``AID_HI`` of the same beam. The cluster holds one low half with its
+beam number. ``AID_HI`` of that beam uses and clears it. ``AID_HI`` of another beam, or with no
+held low half, is ignored and leaves the held half as it is. A reset clears it. The cluster's
+epoch number, and so the parity, advances at the end of the closing group.
 
 Host packets (host_in_*)
 ------------------------

@@ -260,7 +260,7 @@ class Beam:
         "sums", "overflow",
         "dump", "dump_phase", "dump_lfsr", "dump_code", "dump_overflow",
         "staged_freq", "staged_rate", "staged_code_rate",
-        "seed", "armed", "starting", "started", "tracking", "valid", "depth",
+        "seed", "armed", "starting", "cancelled", "started", "tracking", "valid", "depth",
         "acc1", "acc2", "ip_prev", "qp_prev", "offset", "history",
         "aid", "aid_written",
     )
@@ -290,6 +290,7 @@ class Beam:
         self.seed = 0
         self.armed = False                    # start written, not yet taken
         self.starting = False                 # starts at the next load
+        self.cancelled = False                # stopped while starting
         self.started = False                  # started at the last load
         self.tracking = False
         self.valid = False
@@ -304,9 +305,12 @@ class Beam:
         self.aid_written = [False, False]
 
     def stop(self):
+        # A start already staged still reloads the NCO, but the beam stays stopped
         self.tracking = False
         self.valid = False
         self.depth = 0
+        self.armed = False
+        self.cancelled = self.starting
 
     def run(self, samples, peak):
         phase = self.phase
@@ -558,12 +562,13 @@ class CptModel:
         elif SEED <= address < SEED + BEAMS:
             cluster.beams[address - SEED].seed = data & 0x3FF
         elif AID_LO <= address < AID_LO + 2 * BEAMS:
+            number = (address - AID_LO) >> 1
             if not address & 1:
-                cluster.held_low = data
-            elif cluster.held_low is not None:
-                beam = cluster.beams[(address - AID_LO) >> 1]
+                cluster.held_low = (number, data)
+            elif cluster.held_low is not None and cluster.held_low[0] == number:
+                beam = cluster.beams[number]
                 parity = (self.epoch_number + 1) & 1
-                beam.aid[parity] = (cluster.held_low, data)
+                beam.aid[parity] = (cluster.held_low[1], data)
                 beam.aid_written[parity] = True
                 cluster.held_low = None
 
@@ -612,17 +617,19 @@ class CptModel:
             beam.freq = signed(beam.staged_freq, 48)
             beam.rate = signed(beam.staged_rate, 20)
             beam.code_rate = beam.staged_code_rate
-            beam.started = beam.starting
+            beam.started = beam.starting and not beam.cancelled
             if beam.starting:
                 beam.phase = 0
                 beam.code_frac = 0
                 beam.lfsr = beam.seed
                 beam.chip1 = 0
                 beam.chip2 = 0
+            if beam.started:
                 beam.tracking = True
                 beam.valid = False
                 beam.depth = 0
             beam.starting = beam.armed
+            beam.cancelled = False
             beam.armed = False
 
         # Status record
