@@ -525,11 +525,13 @@ A packet is a header, one to four payload words and a check word.
 
 The check word is the bitwise inverse of the XOR of the header and every payload word. The
 decoder stages the whole packet and writes it only after the check matches. A packet with a
-wrong check word or type 3 is dropped and counted, and the decoder hunts for the next word whose
-top byte is 0x5A. A knot table packet carries two or four payload words, low half first, and
-writes one 64-bit word per pair at table address ``a/2`` and the next. An unpaired last word
-is ignored, and so are knot addresses from 512 and cluster addresses from 0x1000 on. A packet cut
-by a host-side reset is dropped without being counted.
+wrong check word, with type 3, or of type 1 with an odd payload count is dropped and counted.
+The decoder then hunts for a word whose top byte is 0x5A, starting again at the word after the
+dropped header, so a good packet that follows a cut one is still taken. A knot table packet
+carries two or four payload words, low half first, and writes one 64-bit word per pair at table
+word ``a/2`` and the next, modulo 512 (bits 15:10 of the address are ignored). Cluster and top
+register addresses do not wrap: a word whose address passes 0x0FFF is not sent, and top registers
+beyond 0x03 ignore writes. A packet cut by a host-side reset is dropped without being counted.
 
 A type 0 packet is sent on the cluster bus as one burst. The arbiter grants the decoder and the
 interpolator in turn, and a grant holds until the burst or the aid word pair is complete.

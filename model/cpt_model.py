@@ -483,28 +483,34 @@ class CptModel:
     # HOST INBOUND
 
     def host_word(self, word):
-        word &= MASK32
-        if self._header is None:
-            if word >> 24 == SYNC:
-                self._header = word
-                self._payload = []
-            return
+        words = [word & MASK32]
+        while words:
+            word = words.pop(0)
+            if self._header is None:
+                if word >> 24 == SYNC:
+                    self._header = word
+                    self._payload = []
+                continue
 
-        if len(self._payload) <= (self._header >> 22) & 3:
-            self._payload.append(word)
-            return
+            if len(self._payload) <= (self._header >> 22) & 3:
+                self._payload.append(word)
+                continue
 
-        header = self._header
-        payload = self._payload
-        self._header = None
-        self._payload = []
-        check = header
-        for data in payload:
-            check ^= data
-        if word != ~check & MASK32 or (header >> 20) & 3 == 3:
-            self.packets_dropped = min(self.packets_dropped + 1, MASK16)
-            return
-        self._execute(header, payload)
+            header = self._header
+            payload = self._payload
+            self._header = None
+            self._payload = []
+            check = header
+            for data in payload:
+                check ^= data
+            kind = (header >> 20) & 3
+            odd_knots = kind == PACKET_KNOT and len(payload) % 2 == 1
+            if word != ~check & MASK32 or kind == 3 or odd_knots:
+                # The hunt starts again at the word after the dropped header
+                self.packets_dropped = min(self.packets_dropped + 1, MASK16)
+                words = payload + [word] + words
+                continue
+            self._execute(header, payload)
 
     def host_packet(self, words):
         for word in words:
@@ -521,17 +527,16 @@ class CptModel:
                 targets = [(header >> 16) & 3]
             for index, data in enumerate(payload):
                 for cluster in targets:
-                    self._cluster_write(cluster, (address + index) & MASK16, data)
+                    self._cluster_write(cluster, address + index, data)
 
         elif kind == PACKET_KNOT:
             for pair in range(len(payload) // 2):
-                index = (address >> 1) + pair
-                if index < KNOT_WORDS:
-                    self.knots[index] = payload[2 * pair] | (payload[2 * pair + 1] << 32)
+                index = ((address >> 1) + pair) % KNOT_WORDS
+                self.knots[index] = payload[2 * pair] | (payload[2 * pair + 1] << 32)
 
         else:
             for index, data in enumerate(payload):
-                register = (address + index) & MASK16
+                register = address + index
                 if register == KNOT_EPOCH0:
                     self.knot_epoch0 = data
                 elif register == KNOT_SHIFT:
