@@ -315,7 +315,7 @@ module dyn_interp (
                 end
                 PHASE_RANGE: begin
                     beam <= later_beam;
-                    phase <= load_product ? PHASE_RUN : PHASE_IDLE;
+                    phase <= phase_t'(load_product ? PHASE_RUN : PHASE_IDLE);
                 end
                 PHASE_RUN: begin
                     if (last_chunk && last_product) begin
