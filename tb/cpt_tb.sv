@@ -40,10 +40,11 @@ module cpt_tb;
   localparam int ALIGN_HOST_MOVE  = 1 << 9;
   localparam int ALIGN_MID_RECORD = 1 << 10;
 
-  localparam int BLOCK_LOSS_OK = 1 << 0;
-  localparam int BLOCK_DROP_OK = 1 << 1;
-  localparam int BLOCK_MEASURE = 1 << 2;
-  localparam int BLOCK_POWER   = 1 << 3;
+  localparam int BLOCK_LOSS_OK     = 1 << 0;
+  localparam int BLOCK_DROP_OK     = 1 << 1;
+  localparam int BLOCK_MEASURE     = 1 << 2;
+  localparam int BLOCK_POWER       = 1 << 3;
+  localparam int BLOCK_STATUS_DROP = 1 << 4;
 
   localparam int FIGURE_NONE              = 0;
   localparam int FIGURE_CYCLES_PER_SAMPLE = 1;
@@ -171,6 +172,7 @@ module cpt_tb;
   int          records_taken = 0;
   int          records_discarded = 0;
   int          phases_taken = 0;
+  int          status_drops = 0;
   real         worst_power_db = 0.0;
 
   // CLOCKS
@@ -420,6 +422,12 @@ module cpt_tb;
         reset_missing[block] = missing;
       else if (missing != 0)
         fail($sformatf("%0d records of epoch block %0d never reached the host", missing, block));
+
+      // Dropped status record seen
+      if ((block_flags(block) & BLOCK_DROP_OK) != 0 && !status_seen[block])
+        status_drops++;
+      if ((block_flags(block) & BLOCK_STATUS_DROP) != 0 && status_drops == 0)
+        fail($sformatf("no status record was dropped by epoch block %0d", block));
       finalized_upto++;
     end
   endtask

@@ -94,6 +94,7 @@ BLOCK_LOSS_OK = 1 << 0
 BLOCK_DROP_OK = 1 << 1
 BLOCK_MEASURE = 1 << 2
 BLOCK_POWER = 1 << 3
+BLOCK_STATUS_DROP = 1 << 4
 
 # Mask of word 0 when only the framing and the beam state are known (no slip or overflow bit).
 HEADER_MASK = 0xFFFF3FFF
@@ -367,7 +368,7 @@ def tracking_setup(case, beams, epoch_samples, amplitude, knot_shift=None, knot_
             knots = []
             for j in range(knot_epochs):
                 seconds = (j << knot_shift) * epoch_samples / SAMPLE_RATE
-                knots.append(aid_words(doppler + rate * seconds, rate))
+                knots.append(aid_words(doppler + rate * seconds, rate + knot_rate_swing(n, j)))
             case.write_knots(n, knots)
             enable |= 1 << n
         case.write_top(KNOT_EPOCH0, [0, knot_shift, epoch_samples << knot_shift, enable], settle=0)
@@ -376,6 +377,13 @@ def tracking_setup(case, beams, epoch_samples, amplitude, knot_shift=None, knot_
         case.write(AID_LO + 2 * (n % 8), list(aid_words(doppler, rate)), cluster=n // 8, settle=0)
     start_beams(case, [n for n, _, _, _ in beams])
     case.host_wait()
+
+
+def knot_rate_swing(n, j):
+    # The knot rates stray from the signal's own rate by up to 120 Hz/s, a different pattern for
+    # every beam, so the aid rate and the staged rate change every epoch and differ between beams.
+    # Over a knot interval the stray moves the aid Doppler by well under a hertz.
+    return 40.0 * ((3 * j + n) % 7 - 3)
 
 
 def start_beams(case, numbers, settle=0):
@@ -647,6 +655,18 @@ def reset_sweep(case):
         case.sky_stream(N)
         case.epoch()
 
+    # The core resets above cleared the sticky ADC and host bits. A host reset and an ADC reset
+    # alone, once the host has read the last records, must set them again.
+    case.wait(3000)
+    case.reset(RESET_HOST)
+    case.wait(100)
+    case.reset(RESET_ADC)
+    case.wait(100)
+    case.sky_stream(N)
+    sticky = case.epoch()
+    assert sticky["status"][2] == 6, "the model lost a sticky reset bit"
+    case.wait(1500)
+
     # All three together in mid-stream and mid-record, from an arbitrary phase.
     case.param(PARAM_ALIGN_SAMPLE, 200)
     case.stream(case.sky.samples(case.sky_index, 205), model_count=0)
@@ -692,15 +712,24 @@ def malformed(case):
         cluster_packet(AID_LO + 13, [0x0BADBAD1], cluster=2),
         cluster_packet(AID_LO + 11, [high], cluster=2),
     ]
+    # Knot packets with one and three payload words, aimed at knots that the aids of beams 0 and
+    # 19 still use, must be dropped whole. A good pair after them moves knot 1 of beam 19.
+    stray, _ = aid_words(-9000.0)
+    odd_knots = [packet(KNOT_PACKET, 0, [stray]),
+                 packet(KNOT_PACKET, 2 * (16 * 19 + 1), [stray, 0x00012345, stray])]
+    _, _, doppler, rate = beams[5]
+    moved = packet(KNOT_PACKET, 2 * (16 * 19 + 1),
+                   list(aid_words(doppler + rate * (8 * N / SAMPLE_RATE) + 4.0, rate - 90.0)))
+
     first = [corrupt, filler[:2], cluster_packet(DUMP_SHIFT, [7])] + halves
-    first += [bad_payload, mistyped, cluster_packet(DUMP_SHIFT, [9], cluster=2)]
+    first += [bad_payload, mistyped] + odd_knots + [moved, cluster_packet(DUMP_SHIFT, [9], cluster=2)]
     second = [cut, filler, cluster_packet(DUMP_SHIFT, [8])]
     second += [false_sync, filler, filler, packet(TOP_PACKET, 0x10, [1]), cluster_packet(0x0FF, [3])]
     second += [cut, cluster_packet(DUMP_SHIFT, [6]), filler, filler]
     case.run_epoch(N, packets=first)
     case.run_epoch(N, packets=second)
     case.run_epoch(N)
-    assert case.blocks[-1]["status"][1] >> 16 == 6, "the model counts other dropped packets"
+    assert case.blocks[-1]["status"][1] >> 16 == 8, "the model counts other dropped packets"
     case.finish()
 
 
@@ -716,6 +745,13 @@ def backpressure(case):
     case.param(PARAM_OUT_READY, READY_LOW)
     case.epoch(flags=BLOCK_DROP_OK)
     case.run_epoch(N, flags=BLOCK_DROP_OK)
+
+    # The first epoch leaves 29 of the FIFO's 256 words free, and the host port may hold one or
+    # two words more. Whatever that number, once the second epoch's records are in, a status
+    # record of the next three epochs finds fewer than three free words and must be dropped whole
+    # and counted.
+    for flags in (0, 0, BLOCK_STATUS_DROP):
+        case.run_epoch(N, flags=BLOCK_DROP_OK | flags)
     case.sky_stream(N)
     case.wait(2500)
     case.param(PARAM_OUT_READY, READY_HIGH)
