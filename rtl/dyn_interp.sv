@@ -445,6 +445,31 @@ module dyn_interp (
         end
     end
 
+    // KNOT DIFFERENCES
+    // Prefix adders, since the knot select already takes most of the cycle
+    logic [32:0] doppler_difference;
+    logic [32:0] rate_difference;
+
+    prefix_adder #(
+        .WIDTH(33)
+    ) u_doppler_difference (
+        .a({knot1[31], knot1[31:0]}),
+        .b(~{knot0[31], knot0[31:0]}),
+        .carry_in(1'b1),
+        .sum(doppler_difference),
+        .carry_out()
+    );
+
+    prefix_adder #(
+        .WIDTH(33)
+    ) u_rate_difference (
+        .a({knot1[63], knot1[63:32]}),
+        .b(~{knot0[63], knot0[63:32]}),
+        .carry_in(1'b1),
+        .sum(rate_difference),
+        .carry_out()
+    );
+
     always_ff @(posedge datapath_clk or negedge rst_n) begin
         if (!rst_n) begin
             capture0 <= 64'd0;
@@ -465,8 +490,8 @@ module dyn_interp (
             // The differences are registered because a 33-bit subtract in front
             // of the multiplicand register leaves too little of the cycle.
             if (fetch_step) begin
-                doppler_step <= {knot1[31], knot1[31:0]} - {knot0[31], knot0[31:0]};
-                rate_step <= {knot1[63], knot1[63:32]} - {knot0[63], knot0[63:32]};
+                doppler_step <= doppler_difference;
+                rate_step <= rate_difference;
             end
         end
     end
