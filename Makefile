@@ -1,0 +1,171 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := place
+
+export PDK_ROOT ?= /opt/pdk
+export TMPDIR := /tmp
+export BUILD ?= build
+export THREADS ?= 4
+export FLOW_DIR := flow
+
+LEVELS := beam_cluster cpt_top
+IMAGE_WIDTH_beam_cluster := 300
+IMAGE_WIDTH_cpt_top := 900
+OPENROAD := openroad -no_init -no_splash -exit
+
+# DESIGN SOURCES
+# The cluster has its own design file once it exists; until then the top's list serves,
+# since synthesis elaborates only the named top.
+DESIGN_cpt_top := design.json
+DESIGN_beam_cluster := $(firstword $(wildcard designs/beam_cluster.json) design.json)
+rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+# CONTENT KEYS
+# Each stage's stamp is named by a hash of its scripts, its settings and the key of the
+# stage before it, so a stage is redone when the content of its inputs changes.
+key = $(shell cat $(2) | sha1sum | cut -c1-12 | sed 's/^/$(1)/' | sha1sum | cut -c1-12)
+stamp = $(BUILD)/$(1)/stamps/$(2).$(KEY_$(2)_$(1))
+
+COMMON := flow/kit.tcl flow/load.tcl
+SDC_beam_cluster := constraints/beam_cluster.func.sdc
+SDC_cpt_top := constraints/cpt_top.func.sdc
+
+# An STA warning about an object that matches nothing stops the stage.
+UNMATCHED := \[WARNING STA-[0-9]+\] .*( not found\.|no valid objects)
+
+# run_openroad level stage script
+define run_openroad
+	mkdir -p $(BUILD)/$(1)/stamps
+	LEVEL=$(1) OUT=$(BUILD)/$(1) SDC_FUNC=$(SDC_$(1)) $(OPENROAD) $(3) 2>&1 | tee $(BUILD)/$(1)/$(2).log
+	! grep -E '$(UNMATCHED)' $(BUILD)/$(1)/$(2).log
+endef
+
+define level_sources
+RTL_$(1) := $$(call rtl_files,$$(DESIGN_$(1)))
+KEY_synth_$(1) := $$(call key,$(1),$$(RTL_$(1)) $$(DESIGN_$(1)) flow/synth.tcl flow/abc.script flow/kit.tcl flow/$(1).tcl)
+endef
+
+define level_rules
+KEY_scan_$(1) := $$(call key,$$(KEY_floorplan_$(1)),flow/scan.tcl $(COMMON))
+KEY_pdn_$(1) := $$(call key,$$(KEY_scan_$(1)),flow/pdn.tcl flow/$(1)_pdn.tcl $(COMMON))
+KEY_tap_$(1) := $$(call key,$$(KEY_pdn_$(1)),flow/tap.tcl $(COMMON))
+KEY_global_place_$(1) := $$(call key,$$(KEY_tap_$(1)),flow/global_place.tcl flow/scan_stitch.tcl flow/rc.tcl flow/report.tcl $$(SDC_$(1)) $(COMMON))
+KEY_place_$(1) := $$(call key,$$(KEY_global_place_$(1)),flow/place.tcl flow/rc.tcl flow/report.tcl $$(SDC_$(1)) $(COMMON))
+
+$$(call stamp,$(1),synth):
+	rm -f $(BUILD)/$(1)/stamps/synth.*
+	mkdir -p $(BUILD)/$(1)/stamps
+	LEVEL=$(1) OUT=$(BUILD)/$(1) RTL_FILES="$$(RTL_$(1))" yosys -c flow/synth.tcl > $(BUILD)/$(1)/synth.log 2>&1 || (tail -20 $(BUILD)/$(1)/synth.log; false)
+	touch $$@
+
+$$(call stamp,$(1),floorplan): $$(call stamp,$(1),synth) $$(FLOORPLAN_NEEDS_$(1))
+	rm -f $(BUILD)/$(1)/stamps/floorplan.*
+	$$(call run_openroad,$(1),floorplan,flow/floorplan.tcl)
+	touch $$@
+
+$$(call stamp,$(1),scan): $$(call stamp,$(1),floorplan)
+	rm -f $(BUILD)/$(1)/stamps/scan.*
+	$$(call run_openroad,$(1),scan,flow/scan.tcl)
+	touch $$@
+
+$$(call stamp,$(1),pdn): $$(call stamp,$(1),scan)
+	rm -f $(BUILD)/$(1)/stamps/pdn.*
+	$$(call run_openroad,$(1),pdn,flow/pdn.tcl)
+	touch $$@
+
+$$(call stamp,$(1),tap): $$(call stamp,$(1),pdn)
+	rm -f $(BUILD)/$(1)/stamps/tap.*
+	$$(call run_openroad,$(1),tap,flow/tap.tcl)
+	touch $$@
+
+$$(call stamp,$(1),global_place): $$(call stamp,$(1),tap)
+	rm -f $(BUILD)/$(1)/stamps/global_place.*
+	$$(call run_openroad,$(1),global_place,flow/global_place.tcl)
+	touch $$@
+
+$$(call stamp,$(1),place): $$(call stamp,$(1),global_place)
+	rm -f $(BUILD)/$(1)/stamps/place.*
+	$$(call run_openroad,$(1),place,flow/place.tcl)
+	touch $$@
+
+synth-$(1): $$(call stamp,$(1),synth)
+floorplan-$(1): $$(call stamp,$(1),floorplan)
+scan-$(1): $$(call stamp,$(1),scan)
+pdn-$(1): $$(call stamp,$(1),pdn)
+tap-$(1): $$(call stamp,$(1),tap)
+gplace-$(1): $$(call stamp,$(1),global_place)
+place-$(1): $$(call stamp,$(1),place)
+
+# Floorplan and scan target check on the placed database
+check-floorplan-$(1): place-$(1)
+	LEVEL=$(1) OUT=$(BUILD)/$(1) ODB=$(BUILD)/$(1)/place.odb $(OPENROAD) checks/floorplan_check.tcl
+
+image-$(1): place-$(1)
+	LEVEL=$(1) OUT=$(BUILD)/$(1) IMAGE=runs/$(1)_place.png IMAGE_WIDTH=$(IMAGE_WIDTH_$(1)) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl
+
+early-$(1): place-$(1)
+	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/place.odb
+
+.PHONY: synth-$(1) floorplan-$(1) scan-$(1) pdn-$(1) tap-$(1) gplace-$(1) place-$(1) check-floorplan-$(1) image-$(1) early-$(1)
+endef
+
+# LEVEL ORDER
+# The cluster's width is set from the top's synthesized area, and the top places the
+# cluster from its abstract.
+KEY_floorplan_beam_cluster = $(call key,$(KEY_synth_beam_cluster)$(KEY_synth_cpt_top),flow/floorplan.tcl flow/beam_cluster_floorplan.tcl $(SDC_beam_cluster) $(COMMON))
+FLOORPLAN_NEEDS_beam_cluster = $(call stamp,cpt_top,synth)
+KEY_abstract_beam_cluster = $(call key,$(KEY_place_beam_cluster),flow/abstract.tcl $(SDC_beam_cluster) flow/kit.tcl)
+KEY_floorplan_cpt_top = $(call key,$(KEY_synth_cpt_top)$(KEY_abstract_beam_cluster),flow/floorplan.tcl flow/cpt_top_floorplan.tcl $(SDC_cpt_top) $(COMMON))
+FLOORPLAN_NEEDS_cpt_top = $(call stamp,beam_cluster,abstract)
+
+$(foreach level,$(LEVELS),$(eval $(call level_sources,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# CLUSTER ABSTRACT
+# One session a corner, and the SDC is read without driving cells.
+$(call stamp,beam_cluster,abstract): $(call stamp,beam_cluster,place)
+	rm -f $(BUILD)/beam_cluster/stamps/abstract.*
+	for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
+	    CORNER=$$corner LEVEL=beam_cluster OUT=$(BUILD)/beam_cluster SDC_FUNC=$(SDC_beam_cluster) \
+	        $(OPENROAD) flow/abstract.tcl > $(BUILD)/beam_cluster/abstract_$$corner.log 2>&1 || \
+	        { tail -20 $(BUILD)/beam_cluster/abstract_$$corner.log; exit 1; }; \
+	done
+	touch $@
+
+abstract-beam_cluster: $(call stamp,beam_cluster,abstract)
+
+place: place-beam_cluster place-cpt_top
+
+# CONTINUOUS INTEGRATION
+# The main partition through global placement, held to constrained endpoints, matched
+# constraints, legal macros and connected supplies.
+ci-flow: gplace-beam_cluster
+	LEVEL=beam_cluster OUT=$(BUILD)/beam_cluster SDC_FUNC=$(SDC_beam_cluster) \
+	    $(OPENROAD) flow/ci_checks.tcl 2>&1 | tee $(BUILD)/beam_cluster/ci_checks.log
+	! grep -E '$(UNMATCHED)' $(BUILD)/beam_cluster/ci_checks.log
+
+# The floorplan check must reject a database with a wrong macro orientation and a
+# misplaced pin.
+check-floorplan-fails: gplace-beam_cluster
+	LEVEL=beam_cluster OUT=$(BUILD)/beam_cluster $(OPENROAD) tests/cases/floorplan_bad.tcl
+	if LEVEL=beam_cluster OUT=$(BUILD)/beam_cluster ODB=$(BUILD)/beam_cluster/floorplan_bad.odb \
+	    $(OPENROAD) checks/floorplan_check.tcl > $(BUILD)/beam_cluster/floorplan_bad.log 2>&1; then \
+	    echo "floorplan check passed a bad floorplan"; exit 1; \
+	else \
+	    grep -E '^FLOORPLAN CHECK FAILED' $(BUILD)/beam_cluster/floorplan_bad.log; \
+	fi
+
+# The floorplan and scan targets on the partition that CI places
+check-floorplan-ci: gplace-beam_cluster
+	LEVEL=beam_cluster OUT=$(BUILD)/beam_cluster ODB=$(BUILD)/beam_cluster/global_place.odb \
+	    $(OPENROAD) checks/floorplan_check.tcl
+
+# Sign-off's early checks on each level: the placed cluster and the top's netlist
+early-ci: gplace-beam_cluster synth-cpt_top
+	signoff run signoff/beam_cluster.toml --early $(BUILD)/beam_cluster/global_place.odb
+	signoff run signoff/cpt_top.toml --early $(BUILD)/cpt_top/synth.v
+
+ci: ci-flow check-floorplan-ci check-floorplan-fails early-ci
+	signoff run signoff/cpt_top.toml --only lock,design,bench
+
+.PHONY: abstract-beam_cluster place ci ci-flow check-floorplan-ci check-floorplan-fails early-ci

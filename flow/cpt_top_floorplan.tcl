@@ -1,0 +1,63 @@
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set core_x [expr {[$core xMin] / double($dbu)}]
+set core_y [expr {[$core yMin] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+
+# CLUSTERS
+# The four clusters stand in one row on the south edge, west to east, with plain channels
+set x $core_x
+foreach name $clusters {
+    set inst [$block findInst $name]
+    place_macro -macro_name $name -orientation R0 -location [list $x $core_y] -exact
+    set x [expr {$x + [[$inst getMaster] getWidth] / double($dbu) + $channel}]
+}
+set cluster_top [expr {$core_y + [[[$block findInst [lindex $clusters 0]] getMaster] getHeight] / double($dbu)}]
+
+# SRAMS
+# The dynamics tables line the north edge from the west corner and the measurement FIFO
+# takes the north-east corner, all with pins facing south into the band. The gap between
+# the second table and the FIFO keeps the north pins clear of the SRAMs.
+set sram_gap 40.0
+proc master_size {name} {
+    set master [[[ord::get_db_block] findInst $name] getMaster]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
+}
+lassign [master_size u_dyn_table0/u_macro] table_width table_height
+lassign [master_size u_meas_fifo/u_macro] fifo_width fifo_height
+place_macro -macro_name u_dyn_table0/u_macro -orientation R0 \
+    -location [list $core_x [expr {$core_top - $table_height}]]
+place_macro -macro_name u_dyn_table1/u_macro -orientation R0 \
+    -location [list [expr {$core_x + $table_width + $sram_gap}] [expr {$core_top - $table_height}]]
+place_macro -macro_name u_meas_fifo/u_macro -orientation R0 \
+    -location [list [expr {$core_right - $fifo_width}] [expr {$core_top - $fifo_height}]]
+
+# PINS
+# Signal pins stay on the band's share of each edge: ADC west, host and scan north between
+# the SRAMs, timebase east.
+proc port_names {patterns} {
+    set names {}
+    foreach pattern $patterns {
+        foreach term [[ord::get_db_block] getBTerms] {
+            if {[string match $pattern [$term getName]]} {
+                lappend names [$term getName]
+            }
+        }
+    }
+    return $names
+}
+set band_bottom [expr {$cluster_top + 2 * $macro_halo}]
+set north_from [expr {$core_x + 2 * $table_width + $sram_gap + $macro_halo}]
+set north_to [expr {$core_right - $fifo_width - $macro_halo}]
+set north_middle [expr {($north_from + $north_to) / 2}]
+set_io_pin_constraint -region [format "left:%.2f-%.2f" $band_bottom [expr {$core_top - $table_height - $macro_halo}]] \
+    -pin_names [port_names {clk_adc rst_adc_n adc_*}]
+set_io_pin_constraint -region [format "top:%.2f-%.2f" $north_from $north_middle] \
+    -pin_names [port_names {clk_host rst_host_n host_*}]
+set_io_pin_constraint -region [format "top:%.2f-%.2f" $north_middle $north_to] \
+    -pin_names [port_names {clk_scan test_mode scan_*}]
+set_io_pin_constraint -region [format "right:%.2f-%.2f" $band_bottom [expr {$core_top - $fifo_height - $macro_halo}]] \
+    -pin_names [port_names {clk_core rst_core_n tb_*}]
+place_pins -hor_layers [lindex $pin_layers 1] -ver_layers [lindex $pin_layers 0] -min_distance $pin_spacing

@@ -1,0 +1,3 @@
+source $::env(FLOW_DIR)/kit.tcl
+read_db $::env(OUT)/place.odb
+save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE)

@@ -1,0 +1,98 @@
+include = "signoff/cpt_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/cpt_top/synth.v"
+odb = "build/cpt_top/final.odb"
+gds = "build/cpt_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cpt_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cpt_top.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "beam_cluster"
+lef = "build/beam_cluster/abstract/beam_cluster.lef"
+gds = "build/beam_cluster/final.gds"
+lib = { slow = "build/beam_cluster/abstract/beam_cluster_slow_1p08V_125C.lib", typical = "build/beam_cluster/abstract/beam_cluster_typ_1p20V_25C.lib", fast = "build/beam_cluster/abstract/beam_cluster_fast_1p32V_m40C.lib" }
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# Every port is driven by a four-drive buffer and loads 10 fF, as in the SDC
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Shift times every data port at 10 ns of the 40 ns scan period
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's own chains are stitched after global placement; the RTL ties their scan_out bits low"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_adc_n", "rst_host_n"]
+modes = ["func"]
+reason = "asynchronous resets, each released by its own synchroniser in every domain that it clears"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_adc_n", "rst_host_n"]
+modes = ["shift"]
+reason = "the reset synchronisers are bypassed in test mode and the resets are static during shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_adc_fifo*write_gray*", "u_adc_fifo*read_gray*"]
+reason = "sample FIFO Gray pointers, two-stage synchronisers each way"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_adc_fifo*storage*"]
+reason = "sample FIFO words, read through the mux only once the synchronised write pointer has passed them"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host_in_fifo*write_gray*", "u_host_in_fifo*read_gray*"]
+reason = "host inbound FIFO Gray pointers, two-stage synchronisers each way"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host_in_fifo*storage*"]
+reason = "host inbound FIFO words, read only once the synchronised write pointer has passed them"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*write_gray*", "*rptr_gray*", "*read_gray*"]
+reason = "measurement FIFO Gray pointers between clk_core and clk_host"
