@@ -20,7 +20,6 @@
     "rtl/cluster_slot_seq.sv",
     "rtl/prefix_adder.sv",
     "rtl/accumulator_add.sv",
-    "rtl/carry_save_adder.sv",
     "rtl/wipeoff_tree.sv",
     "rtl/correlator_lane.sv",
     "rtl/replica_lut.sv",

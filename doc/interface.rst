@@ -215,8 +215,9 @@ Samples, slot groups and epochs
 -------------------------------
 
 Each cluster has ``LANES`` = 2 correlator lanes and 8 beams. Lane L serves beams 4L to 4L+3.
-``LANES`` = 1 is kept for size trials: the cluster then has beams 0 to 3 only and sends their
-four records, and the memory maps stay as they are.
+``LANES`` = 1 is kept for size trials: the cluster then correlates beams 0 to 3 only. The engine
+still walks eight beams, so beams 4 to 7 report zero sums, and the memory maps stay as they
+are.
 A slot group is started by a cycle in which the port register holds ``smp_valid`` or ``epoch``.
 It occupies the next four cycles, slots 0 to 3, and in slot k lane L serves beam 4L+k.
 

@@ -29,7 +29,8 @@ module nco_ring (
 );
 
     // Positions 0 to 2 hold whole beam states. The split registers hold the
-    // beam between its low-half and high-half adds, with the carries.
+    // beam between its low-half and high-half adds, with the carries. At rest
+    // beam 0 is in position 2, beam 1 in 1, beam 2 in 0 and beam 3 is split.
     logic [47:0] phase [3];
     logic [47:0] freq [3];
     logic [19:0] rate [3];
@@ -294,25 +295,27 @@ module nco_ring (
     // REPLICA REGISTER
     // The replica is taken two cycles ahead of the beam's slot, so the lane can
     // form the product one cycle before it accumulates. While the ring steps the
-    // next beam is in position 1, and at rest beam 0 waits in position 2.
-    logic [5:0]  replica_index;
-    logic        early_chip;
-    logic        prompt_chip;
-    logic        late_chip;
-    logic [5:0]  table_cos;
-    logic [5:0]  table_sin;
-    logic [5:0]  table_sin_negated;
+    // next beam is in position 1, and at rest beam 0 waits in position 2. Both
+    // are looked up and the step selects late, because it has a wide fanout.
+    logic [5:0] stepping_cos;
+    logic [5:0] stepping_sin;
+    logic [5:0] stepping_sin_negated;
+    logic [5:0] resting_cos;
+    logic [5:0] resting_sin;
+    logic [5:0] resting_sin_negated;
 
-    assign replica_index = step ? phase[1][31:26] : phase[2][31:26];
-    assign early_chip = step ? lfsr[1][9] : lfsr[2][9];
-    assign prompt_chip = step ? chip1[1] : chip1[2];
-    assign late_chip = step ? chip2[1] : chip2[2];
+    replica_lut u_stepping_lut (
+        .index        (phase[1][31:26]),
+        .cosine       (stepping_cos),
+        .sine         (stepping_sin),
+        .sine_negated (stepping_sin_negated)
+    );
 
-    replica_lut u_replica_lut (
-        .index        (replica_index),
-        .cosine       (table_cos),
-        .sine         (table_sin),
-        .sine_negated (table_sin_negated)
+    replica_lut u_resting_lut (
+        .index        (phase[2][31:26]),
+        .cosine       (resting_cos),
+        .sine         (resting_sin),
+        .sine_negated (resting_sin_negated)
     );
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -324,12 +327,12 @@ module nco_ring (
             replica_prompt <= 1'b0;
             replica_late <= 1'b0;
         end else begin
-            replica_cos <= table_cos;
-            replica_sin <= table_sin;
-            replica_sin_negated <= table_sin_negated;
-            replica_early <= early_chip;
-            replica_prompt <= prompt_chip;
-            replica_late <= late_chip;
+            replica_cos <= step ? stepping_cos : resting_cos;
+            replica_sin <= step ? stepping_sin : resting_sin;
+            replica_sin_negated <= step ? stepping_sin_negated : resting_sin_negated;
+            replica_early <= step ? lfsr[1][9] : lfsr[2][9];
+            replica_prompt <= step ? chip1[1] : chip1[2];
+            replica_late <= step ? chip2[1] : chip2[2];
         end
     end
 

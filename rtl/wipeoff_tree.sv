@@ -30,59 +30,42 @@ module wipeoff_tree #(
     assign row[5] = WIDTH'({coeff_a[5] & sample_a[7], ~(sample_a[6:0] & {7{coeff_a[5]}})}) << 5;
     assign row[11] = WIDTH'({coeff_b[5] & sample_b[7], ~(sample_b[6:0] & {7{coeff_b[5]}})}) << 5;
 
+    // Carry-save step: three vectors to a sum and a carry vector
+    function automatic logic [WIDTH-1:0] csa_sum(input logic [WIDTH-1:0] a, input logic [WIDTH-1:0] b, input logic [WIDTH-1:0] c);
+        csa_sum = a ^ b ^ c;
+    endfunction
+
+    function automatic logic [WIDTH-1:0] csa_carry(input logic [WIDTH-1:0] a, input logic [WIDTH-1:0] b, input logic [WIDTH-1:0] c);
+        csa_carry = ((a & b) | (a & c) | (b & c)) << 1;
+    endfunction
+
     // LEVEL 1
     for (genvar g = 0; g < 4; g++) begin : g_level1
-        carry_save_adder #(.WIDTH(WIDTH)) u_csa (
-            .a     (row[3 * g]),
-            .b     (row[3 * g + 1]),
-            .c     (row[3 * g + 2]),
-            .sum   (level1[2 * g]),
-            .carry (level1[2 * g + 1])
-        );
+        assign level1[2 * g] = csa_sum(row[3 * g], row[3 * g + 1], row[3 * g + 2]);
+        assign level1[2 * g + 1] = csa_carry(row[3 * g], row[3 * g + 1], row[3 * g + 2]);
     end
 
     assign level1[8] = ROW_CONSTANT;
 
     // LEVEL 2
     for (genvar g = 0; g < 3; g++) begin : g_level2
-        carry_save_adder #(.WIDTH(WIDTH)) u_csa (
-            .a     (level1[3 * g]),
-            .b     (level1[3 * g + 1]),
-            .c     (level1[3 * g + 2]),
-            .sum   (level2[2 * g]),
-            .carry (level2[2 * g + 1])
-        );
+        assign level2[2 * g] = csa_sum(level1[3 * g], level1[3 * g + 1], level1[3 * g + 2]);
+        assign level2[2 * g + 1] = csa_carry(level1[3 * g], level1[3 * g + 1], level1[3 * g + 2]);
     end
 
     // LEVEL 3
     for (genvar g = 0; g < 2; g++) begin : g_level3
-        carry_save_adder #(.WIDTH(WIDTH)) u_csa (
-            .a     (level2[3 * g]),
-            .b     (level2[3 * g + 1]),
-            .c     (level2[3 * g + 2]),
-            .sum   (level3[2 * g]),
-            .carry (level3[2 * g + 1])
-        );
+        assign level3[2 * g] = csa_sum(level2[3 * g], level2[3 * g + 1], level2[3 * g + 2]);
+        assign level3[2 * g + 1] = csa_carry(level2[3 * g], level2[3 * g + 1], level2[3 * g + 2]);
     end
 
     // LEVEL 4
-    carry_save_adder #(.WIDTH(WIDTH)) u_level4 (
-        .a     (level3[0]),
-        .b     (level3[1]),
-        .c     (level3[2]),
-        .sum   (level4[0]),
-        .carry (level4[1])
-    );
-
+    assign level4[0] = csa_sum(level3[0], level3[1], level3[2]);
+    assign level4[1] = csa_carry(level3[0], level3[1], level3[2]);
     assign level4[2] = level3[3];
 
     // LEVEL 5
-    carry_save_adder #(.WIDTH(WIDTH)) u_level5 (
-        .a     (level4[0]),
-        .b     (level4[1]),
-        .c     (level4[2]),
-        .sum   (sum),
-        .carry (carry)
-    );
+    assign sum = csa_sum(level4[0], level4[1], level4[2]);
+    assign carry = csa_carry(level4[0], level4[1], level4[2]);
 
 endmodule
