@@ -20,6 +20,10 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
+# The cluster is tested where it stands in the top's bench, which holds the measurement FIFO
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
 # Cluster budgets: 4.0 ns of the 7.2727 ns period on each side of the boundary
 [[timing.port]]
 name = "smp_*"
