@@ -32,7 +32,7 @@ specification (*Pennywort-CPT interface*), and their fixes are in the sections n
      - high
      - A code phase and rate per beam in the NCO ring, carrier-aided, with a first-order code-loop
        correction from early minus late each epoch.
-     - The code Doppler run: that drift over at least ten epochs, prompt power within 1 dB of the
+     - The ``workload`` run, whose beams 8 to 15 carry that drift over at least ten epochs, prompt power within 1 dB of the
        model and each record equal to the model's.
    * - R3
      - Aid writes reached the loop-state SRAM without flow control while the loop engine read it,
@@ -42,7 +42,7 @@ specification (*Pennywort-CPT interface*), and their fixes are in the sections n
      - Aids double-buffered by epoch parity, 64-bit words assembled before one write, ``cfg_ready``
        on the cluster bus, engine priority on a fixed schedule, a missing aid flagged in the
        record.
-     - The configuration traffic run: traffic during the engine walk gives records equal to the
+     - The ``walk_traffic`` run: traffic during the engine walk gives records equal to the
        model's and to those of the same run without the traffic.
    * - R4
      - A ``clk_host`` reset after 10 of 32 payload words, or a cut packet, left the decoder
@@ -52,7 +52,7 @@ specification (*Pennywort-CPT interface*), and their fixes are in the sections n
      - Header with sync pattern and word count (at most four payload words), check word, packet
        staged and written only after the check, framing cleared on both sides of a crossing by
        either reset, marked record headers, record in progress dropped on reset.
-     - The reset runs (each domain reset mid-packet and mid-record) and the malformed packet run.
+     - The ``reset_core``, ``reset_adc``, ``reset_host`` and ``reset_sweep`` runs (each domain reset mid-packet and mid-record) and the ``malformed`` run.
    * - R5
      - After power-up or a ``clk_core`` reset alone, the SRAMs held random or stale integrators
        and history, so the first update could pull the NCO kilohertz away and the slip detector
@@ -60,7 +60,7 @@ specification (*Pennywort-CPT interface*), and their fixes are in the sections n
      - high
      - Per-beam state-valid bits and history depths in flops, cleared by reset, start and stop.
        Zero integrators until valid and no slip test until the history covers the predictor.
-     - The four-state Icarus run, and the reset runs' first epochs after reset and after a
+     - The four-state Icarus run (``make four-state``), and the ``reset_core`` run's first epochs after reset and after a
        ``clk_core`` reset alone mid-track, with no false slip.
    * - R6
      - A matched full-scale tone adds 3,937 per sample into the prompt, so a 27-bit sum wrapped
@@ -68,7 +68,7 @@ specification (*Pennywort-CPT interface*), and their fixes are in the sections n
      - medium
      - 30-bit saturating accumulators, an epoch of at most 65,536 samples and a sticky overflow
        flag in the record.
-     - The overflow run: a full-scale tone over the maximum epoch length, and one past it that
+     - The ``overflow`` run: a full-scale tone over the maximum epoch length, and one past it that
        shows the flag.
    * - R7
      - At ``LANES`` = 3 the fixed memories would need 384 history words, 96 state words, 768 knot
@@ -100,14 +100,14 @@ specification (*Pennywort-CPT interface*), and their fixes are in the sections n
        different, later time during its walk.
      - high
      - Phase and code state are captured with the dump (*Pennywort-CPT interface*, Dump).
-     - The workload run, whose measured phases must equal the model's for each beam.
+     - The ``workload`` run, whose measured phases must equal the model's for each beam.
    * - R11
      - A beam start took effect at an unknown sample, so the first tracked sample could not be
        known from the host side.
      - high
      - A start written during epoch E loads at the closing group of epoch E+1, and the first
        tracked sample is the first of epoch E+2 (*Pennywort-CPT interface*, Cluster registers).
-     - The beam start run, with starts written at several points of an epoch.
+     - The ``workload`` and ``reset_adc`` runs, which start beams and check the first tracked record against the model.
    * - R12
      - The decoder and the interpolator could both write one beam's aid, mixing the halves of a
        64-bit aid word.
@@ -115,7 +115,7 @@ specification (*Pennywort-CPT interface*), and their fixes are in the sections n
      - The arbiter holds its grant over an ``AID_LO`` and ``AID_HI`` pair. The cluster ignores
        ``AID_HI`` without a held low half, and a reset clears the held half (*Pennywort-CPT
        interface*, Cluster registers).
-     - The aid pair run: host aid writes while the interpolator writes, and an ``AID_HI`` alone
+     - The ``walk_traffic`` and ``malformed`` runs: host aid writes while the interpolator writes, and an ``AID_HI`` alone
        after reset.
    * - R13
      - An ADC reset alone or a sample FIFO overflow left beams marked valid, tracking with code
@@ -124,7 +124,7 @@ specification (*Pennywort-CPT interface*), and their fixes are in the sections n
      - Both stop every beam (tracking, state-valid and history depth cleared). Their records are
        flagged not tracking and give no ``tb_phase`` until the host starts them again
        (*Pennywort-CPT interface*, Resets).
-     - The ADC reset run and the FIFO overflow run.
+     - The ``reset_adc`` run and the ``saturate`` run, whose ADC stream overflows the FIFO.
 
 Two points came up without a failing case. The kit has no dedicated clock mux, so the wrappers use
 ``sg13g2_mux2_1``. The kit's fast SRAM views are characterised at -55 C, and the plan says how they

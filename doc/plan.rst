@@ -560,7 +560,11 @@ Measured at first synthesis
 The figures below replace the estimates above once the first synthesis has run. The floorplan is
 then re-derived from them.
 
-Run: not yet recorded.
+Runs: bc-3 (cluster synthesis, floorplan and placement) and top-1 (top synthesis and floorplan),
+recorded in the run table. The cell counts are those of the flow's hierarchical synthesis with
+ABC's buffers left out. A flat synthesis of the same cluster RTL with Yosys's default ABC script
+gives 29,899 cells and 597,000 um2 before scan, so most of the difference to the estimate is in
+how the flow maps the hierarchy, not in the registers.
 
 .. list-table::
    :header-rows: 1
@@ -570,32 +574,40 @@ Run: not yet recorded.
      - measured
    * - cluster flops
      - 6,700
-     - not yet measured
+     - 7,643
    * - cluster cells
      - 21,100
-     - not yet measured
-   * - cluster cell area
+     - 49,955
+   * - cluster cell area (scan flops)
      - 595,000 um2
-     - not yet measured
+     - 843,900 um2
    * - top cells (own)
      - 12,000
-     - not yet measured
+     - 14,084
    * - top cell area
      - 252,000 um2
-     - not yet measured
-   * - cluster outline
+     - 241,200 um2
+   * - cluster outline (die)
      - 780 x 1,690 um
-     - not yet measured
-   * - core outline
+     - 892.8 x 2,011.0 um
+   * - top die
      - 3,180 x 1,990 um
-     - not yet measured
+     - 3,651.4 x 2,294.5 um (1.60:1)
+
+The cluster grows with the register count and the engine's datapath. Its 7,643 flops take
+374,000 um2 before scan, about half of the cell area.
 
 Correlator lanes
 ----------------
 
 The parameter ``LANES`` sets the correlator lanes per cluster, and each lane serves four beams.
-The planned value is 2. The RTL supports 1 and 2 with the fixed memories. At ``LANES`` = 1 the
-maps scale up to 64 history epochs, 16 state words and 32 knots per beam.
+The RTL supports 1 and 2 with the fixed memories. At ``LANES`` = 1 a cluster correlates beams 0
+to 3 only and the memory maps stay as they are.
+
+We set ``LANES`` = 2. A flat synthesis of the cluster gives 21,139 cells at ``LANES`` = 1 and
+29,899 at 2, so one lane would come nearer the 17,000-cell estimate, but the array would then track
+16 beams, not 32. Two lanes is the only value that keeps the function, and the size is reported
+above as it stands.
 
 Three lanes do not fit. With 12 beams per cluster and 48 in all, the fixed memories would need:
 
