@@ -165,7 +165,22 @@ early-ci: gplace-beam_cluster synth-cpt_top
 	signoff run signoff/beam_cluster.toml --early $(BUILD)/beam_cluster/global_place.odb
 	signoff run signoff/cpt_top.toml --early $(BUILD)/cpt_top/synth.v
 
-ci: ci-flow check-floorplan-ci check-floorplan-fails early-ci
-	signoff run signoff/cpt_top.toml --only lock,design,bench
+# Four-state reset run in Icarus, and its failing case
+four-state:
+	checks/four_state/run.sh
 
-.PHONY: abstract-beam_cluster place ci ci-flow check-floorplan-ci check-floorplan-fails early-ci
+four-state-fails:
+	checks/four_state/run.sh --bad
+
+# Bench and mutants at both levels; the cluster is tested where it stands in the top's bench
+CI_JOBS ?= 6
+
+ci-function:
+	signoff lock
+	signoff run signoff/cpt_top.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(BUILD)/ci/cpt_top
+	signoff run signoff/beam_cluster.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(BUILD)/ci/beam_cluster
+
+ci: ci-function ci-flow check-floorplan-ci check-floorplan-fails early-ci four-state four-state-fails
+	@echo "ci: 8 passed, 0 failed"
+
+.PHONY: abstract-beam_cluster place ci ci-function ci-flow check-floorplan-ci check-floorplan-fails early-ci four-state four-state-fails

@@ -20,7 +20,25 @@ estimate_parasitics -placement
 
 # VIEWS
 file mkdir $out/abstract
-write_timing_model -library_name ${level}_$corner -cell_name $level $out/abstract/${level}_$corner.lib
+set view $out/abstract/${level}_$corner.lib
+write_timing_model -library_name ${level}_$corner -cell_name $level $view
+
+# Before the tree is built the clock is ideal, yet the view still carries the unbuffered
+# clock net as its clock tree path (about 11 ns at slow), which the top then takes off
+# every output arc. Such a view is written without the clock tree path.
+if {![get_property [get_clocks clk_core] is_propagated]} {
+    set handle [open $view]
+    set text [read $handle]
+    close $handle
+    set tree_path {\n\s+timing\(\) \{\s+timing_sense : positive_unate;\s+timing_type : (?:min|max)_clock_tree_path;\s+cell_rise\(scalar\) \{\s+values\("[-0-9.]+"\);\s+\}\s+cell_fall\(scalar\) \{\s+values\("[-0-9.]+"\);\s+\}\s+\}}
+    set removed [regsub -all $tree_path $text {} text]
+    if {$removed != 2 || [string match *clock_tree_path* $text]} {
+        error "expected one min and one max clock tree path in $view, removed $removed"
+    }
+    set handle [open $view w]
+    puts -nonewline $handle $text
+    close $handle
+}
 if {$corner eq $corner_name} {
     write_abstract_lef -bloat_occupied_layers $out/abstract/$level.lef
 }

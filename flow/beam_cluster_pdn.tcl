@@ -33,3 +33,5 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 define_pdn_grid -name sram -macro -cells $sram_macros -grid_over_boundary
 add_pdn_connect -grid sram -layers {Metal4 TopMetal1}
+
+pdngen -failed_via_report $out/pdn_failed_vias.rpt

@@ -12,7 +12,6 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # GRID
 source $::env(FLOW_DIR)/${level}_pdn.tcl
-pdngen -failed_via_report $out/pdn_failed_vias.rpt
 write_db $out/pdn.odb
 
 foreach net {VDD VSS} {

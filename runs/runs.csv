@@ -6,3 +6,12 @@ bc-3,beam_cluster,place,0.019,0.0,-0.590,not run,not run,925531,die 892.80 x 201
 top-1,cpt_top,pdn,,,,,,,grid check fails on the band rails once the SRAM grids are added (cpt_top_grid.rst)
 top-1,cpt_top,global_place,-2.429,-104.1,-0.589,not run,not run,271461,placed by hand past the failed grid check; die 3651.36 x 2294.46 um
 top-1,cpt_top,place,-0.715,-3.36,-0.587,not run,not run,274237,placed by hand past the failed grid check; 159 chained repair buffers removed; worst in u_dyn_interp (worst_paths.rst)
+top-1b,cpt_top,pdn,,,,,,,trial on the top-1 floorplan: channel straps in the core grid are cut by the cluster halos and channel repair fails (PDN-0179)
+top-1c,cpt_top,pdn,,,,,,,trial on the top-1 floorplan: a TopMetal1/TopMetal2 core ring is cut by the cluster halos and the grid stays in two pieces (PSM-0069)
+bc-4,beam_cluster,global_place,-90.565,-572637,-0.590,not run,not run,900626,committed RTL; die 882.72 x 1984.50 um
+bc-4,beam_cluster,place,-0.001,-0.003,-0.613,not run,not run,915062,committed RTL; timing view written from this run
+top-2,cpt_top,pdn,,,,,,,first band row 1.34 um above the cluster halos gets no via stack (PDN-0179); die 3611.52 x 2268.00 um (cpt_top_grid_join.rst)
+top-3,cpt_top,global_place,-0.482,-5.357,-0.595,not run,not run,267606,grid whole: first band row removed and channel straps join the band to the clusters
+top-3,cpt_top,place,0.045,0.0,-0.604,not run,not run,270563,cluster output arcs shortened by 11.5 ns in the timing view (cluster_timing_view.rst)
+top-4,cpt_top,global_place,-0.610,-4.426,-0.607,not run,not run,267718,timing view without the clock tree path
+top-4,cpt_top,place,0.060,0.0,-0.606,not run,not run,270531,worst u_dyn_interp/offset[18] to u_mult/acc_sum[5]; cross-boundary worst +0.25 (scan_out[3]); utilisation 0.591
