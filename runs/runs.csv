@@ -15,3 +15,7 @@ top-3,cpt_top,global_place,-0.482,-5.357,-0.595,not run,not run,267606,grid whol
 top-3,cpt_top,place,0.045,0.0,-0.604,not run,not run,270563,cluster output arcs shortened by 11.5 ns in the timing view (cluster_timing_view.rst)
 top-4,cpt_top,global_place,-0.610,-4.426,-0.607,not run,not run,267718,timing view without the clock tree path
 top-4,cpt_top,place,0.060,0.0,-0.606,not run,not run,270531,worst u_dyn_interp/offset[18] to u_mult/acc_sum[5]; cross-boundary worst +0.25 (scan_out[3]); utilisation 0.591
+bc-5,beam_cluster,global_place,-93.553,-537548,-0.578,not run,not run,863293,product registered a cycle ahead of its slot (commit 764e043); scan_en unbuffered before repair
+bc-5,beam_cluster,place,0.017,0.0,-0.572,not run,not run,876573,die 877.92 x 1973.16 um; 44519 cells and 7643 flops synthesised; utilisation 0.559 at floorplan
+top-5,cpt_top,global_place,-0.566,-5.395,-0.609,not run,not run,267424,on bc-5's abstract (commit 764e043)
+top-5,cpt_top,place,0.030,0.0,-0.565,not run,not run,270278,die 3591.84 x 2260.44 um; utilisation 0.552 at floorplan and 0.585 placed; 13917 cells of its own
