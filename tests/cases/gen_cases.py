@@ -728,7 +728,17 @@ def malformed(case):
     second += [cut, cluster_packet(DUMP_SHIFT, [6]), filler, filler]
     case.run_epoch(N, packets=first)
     case.run_epoch(N, packets=second)
-    case.run_epoch(N)
+
+    # Cluster 1 has had no aid word since reset. Its lone AID_HI of beam 0 finds no held half and
+    # is dropped. The AID_LO of beam 6 then outlasts a dropped AID_HI of beam 2 and pairs with
+    # beam 6's own AID_HI. No beam of cluster 1 has knots, so the aid-missing flags show both.
+    low, high = aid_words(-2500.0, 5.0)
+    late = [cluster_packet(AID_LO + 1, [high], cluster=1),
+            cluster_packet(AID_LO + 12, [low], cluster=1),
+            cluster_packet(AID_LO + 5, [0x0BADBAD2], cluster=1),
+            cluster_packet(AID_LO + 13, [high], cluster=1)]
+    paired = case.run_epoch(N, packets=late)
+    assert (paired["beams"][8][0] >> 13) & 1 and not (paired["beams"][14][0] >> 13) & 1
     assert case.blocks[-1]["status"][1] >> 16 == 8, "the model counts other dropped packets"
     case.finish()
 
@@ -809,15 +819,29 @@ def walk_traffic(case):
 
 
 def overflow(case):
-    """A full-scale tone held past the longest epoch: only the beams that gain more than 5,500 a sample saturate."""
-    # The aid turns the started beams by exactly 1/8 cycle over epoch 2 and is missing after it,
-    # so their replica rests at index 8 (c = s = 22), where a sample of (-128, -128) adds 5,632
-    # and the sums saturate after 95,326 samples. Every other beam rests at index 0 and adds
-    # 3,968, above the 3,937 of a matched full-scale tone, and must not saturate within the epoch.
-    tracked = [0, 7, 12, 26, 31]
+    """A full-scale tone held past the longest epoch: sums of both signs saturate in both lanes."""
+    # The aids turn the started beams by k/8 cycle over epoch 2 and are missing after it, so each
+    # rests at replica index 8k. Against a sample of (127, -128), index 8 adds -5,610 a sample to
+    # the Q sums, index 24 adds -5,610 to the I sums, 40 adds +5,610 to Q and 56 adds +5,610 to I,
+    # and those sums saturate after 95,700 samples. Lane 0 of every cluster holds all four and
+    # lane 1 three of them. Beam 7 is never started and rests at index 0, where it adds 3,937 and
+    # -3,968, and must not saturate within the epoch.
+    eighths = [5, 7, 1, 3]
+    turns = {}
+    for cluster in range(CLUSTERS):
+        for b in range(4):
+            turns[8 * cluster + b] = eighths[(b + cluster) % 4]
+        for j in range(3):
+            turns[8 * cluster + 4 + j] = eighths[(j + cluster + 1) % 4]
+    tracked = sorted(turns)
+
+    # The code phase of every started beam ends the long epoch 280,640 past a step of the code
+    # field in word 6, so an add that loses 8 a sample from the code rate shows there.
+    nominal = 0x400002B8
     case.param(PARAM_ADC_PS, 29200)
+    case.write(CODE_NOMINAL, [nominal], settle=0)
     for n in tracked:
-        case.write(AID_LO + 2 * (n % 8), [1 << 27, 0], cluster=n // 8, settle=0)
+        case.write(AID_LO + 2 * (n % 8), [turns[n] << 27, 0], cluster=n // 8, settle=0)
     start_beams(case, tracked, settle=150)
     case.const(N, 127, 0)
     case.epoch()
@@ -825,12 +849,20 @@ def overflow(case):
     case.epoch()
     case.const(1024, 127, 0)
     case.epoch()
-    case.const(95400, -128, -128)
+
+    # One sample of the opposite sign arrives while the I sums of beam 7 lie between 2^26 and
+    # 2^27, where an adder that drops the carry into bit 28 would send them to the rail.
+    long_samples = 95800
+    case.const(20000, 127, -128)
+    case.const(1, -128, 127)
+    case.const(long_samples - 20001, 127, -128)
     case.epoch()
     long_epoch = case.blocks[3]
     for n, words in enumerate(long_epoch["beams"]):
         assert bool((words[0] >> 14) & 1) == (n in tracked)
-        assert words[2] & 0xFFFF == (95400 - 1) & 0xFFFF
+        assert words[2] & 0xFFFF == (long_samples - 1) & 0xFFFF
+    frac = case.model.nco_state(0, 0)["code_frac"]
+    assert frac % (1 << 26) < 8 * (long_samples + 1024)
     case.finish()
 
 
