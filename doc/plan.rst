@@ -539,13 +539,16 @@ Routing and power
      - TopMetal1
    * - top
      - Metal1 to TopMetal1, TopMetal1 in the band only
-     - Metal1 rails, TopMetal1 straps in the band, TopMetal2 straps (east-west) and ring over
+     - Metal1 rails, TopMetal1 straps in the band and channels, TopMetal2 straps (east-west) over
        the whole core
      - TopMetal2
 
 The rotated SRAMs' Metal4 supply stripes run east-west, so the cluster's TopMetal1 straps cross
 them and connect through via stacks to Metal5. The top's TopMetal2 straps join each cluster on
-its TopMetal1 pins.
+its TopMetal1 pins. TopMetal2 runs east-west only, and the cluster halos cut every core strap
+over the clusters, so a TopMetal1 strap pair in each of the three channels also joins the band's
+straps to those over the clusters (run top-2 in the run table). Without them each supply net was
+in two pieces.
 
 TopMetal2 lines wider than 5 um keep 5 um apart where they run side by side for more than 50 um
 (the kit's rule TM2.bR), in straps and rings alike. Each grid line stays within the DC limits of
@@ -560,8 +563,8 @@ Measured at first synthesis
 The figures below replace the estimates above once the first synthesis has run. The floorplan is
 then re-derived from them.
 
-Runs: bc-3 (cluster synthesis, floorplan and placement) and top-1 (top synthesis and floorplan),
-recorded in the run table. The cell counts are those of the flow's hierarchical synthesis with
+Runs: bc-5 (cluster synthesis, floorplan and placement) and top-5 (top synthesis, floorplan and
+placement), recorded in the run table. The cell counts are those of the flow's hierarchical synthesis with
 ABC's buffers left out. A flat synthesis of the same cluster RTL with Yosys's default ABC script
 gives 29,899 cells and 597,000 um2 before scan, so most of the difference to the estimate is in
 how the flow maps the hierarchy, not in the registers.
@@ -577,22 +580,22 @@ how the flow maps the hierarchy, not in the registers.
      - 7,643
    * - cluster cells
      - 21,100
-     - 49,955
+     - 44,519
    * - cluster cell area (scan flops)
      - 595,000 um2
-     - 843,900 um2
+     - 807,900 um2
    * - top cells (own)
      - 12,000
-     - 14,084
+     - 13,917
    * - top cell area
      - 252,000 um2
-     - 241,200 um2
+     - 239,100 um2
    * - cluster outline (die)
      - 780 x 1,690 um
-     - 892.8 x 2,011.0 um
+     - 877.9 x 1,973.2 um
    * - top die
      - 3,180 x 1,990 um
-     - 3,651.4 x 2,294.5 um (1.60:1)
+     - 3,591.8 x 2,260.4 um (1.59:1)
 
 The cluster grows with the register count and the engine's datapath. Its 7,643 flops take
 374,000 um2 before scan, about half of the cell area.
