@@ -7,7 +7,7 @@ mutants over all modules (bar 26) and 20 more in control logic (bar 14).
 First runs
 ----------
 
-The top level passed at once, 26 of 30 and 19 of 20. The cluster, tested where it stands in the
+The top level passed at once, 27 of 30 and 18 of 20. The cluster, tested where it stands in the
 top's bench, failed::
 
     FAIL  mutants      1 of 2 items passed, 532 s
@@ -29,7 +29,9 @@ opposite-sign sample arrives while one beam's sums lie between 2^26 and 2^27. ``
 is set so that the long epoch ends just past a step of the code field in record word 6. The
 ``malformed`` run gained aid halves sent across beams. The ``backpressure`` run gained a status
 record that meets a full FIFO, and the ``malformed`` run gained knot packets with odd payload
-counts, which caught two earlier top-level survivors.
+counts, which caught the two control survivors of the top level. The top's main draw lost one
+catch meanwhile: after the datapath change, the CORDIC's ``running`` register, set aside by rule
+in the first run, was drawn as a plain survivor.
 
 .. list-table::
    :header-rows: 1
@@ -45,9 +47,9 @@ counts, which caught two earlier top-level survivors.
      - 16 of 20
      - 17 of 20
    * - cpt_top
+     - 27 of 30
      - 26 of 30
-     - 26 of 30
-     - 19 of 20
+     - 18 of 20
      - 20 of 20
 
 Survivors left
