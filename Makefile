@@ -177,8 +177,8 @@ CI_JOBS ?= 6
 
 ci-function:
 	signoff lock
-	signoff run signoff/cpt_top.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(BUILD)/ci/cpt_top
-	signoff run signoff/beam_cluster.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(BUILD)/ci/beam_cluster
+	signoff run signoff/cpt_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/ci/cpt_top
+	signoff run signoff/beam_cluster.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/ci/beam_cluster
 
 ci: ci-function ci-flow check-floorplan-ci check-floorplan-fails early-ci four-state four-state-fails
 	@echo "ci: 8 passed, 0 failed"

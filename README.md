@@ -29,6 +29,7 @@ Figures are from the runs named, at commit `4223b62` (placement runs bc-5 and to
 | bench runs on RTL | all pass | 10 of 10 | signoff bench |
 | mutants, top | 26 of 30 and 14 of 20 | 26 of 30 and 20 of 20 | signoff mutants |
 | mutants, cluster | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20 | signoff mutants |
+| coverage, lines and branches | 90% each | 99.5% and 99.3% at the top, 99.8% and 99.6% in the cluster | signoff coverage |
 | cluster cells (synthesised, buffers aside) | 34,000 planned, 51,000 allowed | 44,519 | bc-5 |
 | top cells of its own | 24,000 planned | 13,917 | top-5 |
 | utilisation, cluster | 56% | 55.9% at floorplan | bc-5 |
@@ -66,7 +67,7 @@ Verilator, Icarus Verilog, KLayout, Python 3 and GNU make, with the IHP SG13G2 k
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench and mutants at both levels, the cluster through global placement with the flow checks, the floorplan check and its failing case, sign-off's early checks at both levels, and the four-state run with its failing case |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants at both levels, the cluster through global placement with the flow checks, the floorplan check and its failing case, sign-off's early checks at both levels, and the four-state run with its failing case |
 | `make place` | both levels through detailed placement (`make place-beam_cluster`, `make place-cpt_top`) |
 | `make synth-LEVEL`, `floorplan-LEVEL`, `gplace-LEVEL`, ... | one stage; a stage reruns when the content of its inputs changes |
 | `signoff run signoff/cpt_top.toml --only bench` | the bench on RTL |
@@ -77,14 +78,13 @@ Verilator, Icarus Verilog, KLayout, Python 3 and GNU make, with the IHP SG13G2 k
 
 - Clock trees, the skew schedule, routing, GDS and every layout and timing sign-off item are not
   built yet (`signoff/pending`).
-- Hold is not repaired at placement; the worst placed hold slack (-0.59 ns) is at SRAM inputs,
+- Hold is not repaired at placement; the worst placed hold slack (-0.57 ns) is at SRAM inputs,
   which the planned early SRAM clocks address.
-- Coverage is not measured yet.
 - The top grid joins the clusters' TopMetal1 pins through TopMetal1 strap pairs in the three
   channels as well as in the band (`runs/cpt_top_grid_join.rst`); the plan named the band only.
 - Four mutants survive at the top and two in the cluster. Each was examined: the top's four and
   the cluster's two change no port value in any stimulus tried, and most are registers that are
-  cleared by clocking during the 250 ns reset. They are listed in the runs of signoff's mutants
-  check; the bars are met at both levels, the top's exactly (26 of 30).
+  cleared by clocking during the 250 ns reset. They are listed in `runs/mutants.rst`. The bars are met
+  at both levels, the top's exactly (26 of 30).
 - The bench takes about 33 s of simulation, 17 s of it in the `overflow` run, which needs 95,700
   samples to reach a rail.
