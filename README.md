@@ -50,7 +50,7 @@ lanes, gives the figures.
 
 | folder | contents |
 |---|---|
-| `doc/` | the plan (`plan.rst`), the interface specification (`interface.rst`), the design review table |
+| `doc/` | *Pennywort-CPT plan*, *Pennywort-CPT interface* (the specification) and *Pennywort-CPT design review* |
 | `rtl/` | SystemVerilog, one module per file; SRAMs, clock gates and clock muxes behind wrappers |
 | `model/` | bit-exact Python reference model (`python3 -m model.cpt_model --selftest`) |
 | `tb/`, `tests/cases/` | self-checking top-level bench and its model-generated cases (`python3 tests/cases/gen_cases.py`) |
