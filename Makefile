@@ -9,6 +9,8 @@ export THREADS ?= 4
 export FLOW_DIR := flow
 
 LEVELS := beam_cluster cpt_top
+CTS_SCRIPT_beam_cluster := flow/cts.tcl
+CTS_SCRIPT_cpt_top := flow/cpt_top_cts.tcl
 IMAGE_WIDTH_beam_cluster := 300
 IMAGE_WIDTH_cpt_top := 900
 OPENROAD := openroad -no_init -no_splash -exit
@@ -51,6 +53,11 @@ KEY_pdn_$(1) := $$(call key,$$(KEY_scan_$(1)),flow/pdn.tcl flow/$(1)_pdn.tcl $(C
 KEY_tap_$(1) := $$(call key,$$(KEY_pdn_$(1)),flow/tap.tcl $(COMMON))
 KEY_global_place_$(1) := $$(call key,$$(KEY_tap_$(1)),flow/global_place.tcl flow/scan_stitch.tcl flow/rc.tcl flow/report.tcl $$(SDC_$(1)) $(COMMON))
 KEY_place_$(1) := $$(call key,$$(KEY_global_place_$(1)),flow/place.tcl flow/rc.tcl flow/report.tcl $$(SDC_$(1)) $(COMMON))
+KEY_cts_$(1) := $$(call key,$$(KEY_place_$(1)),$$(CTS_SCRIPT_$(1)) flow/rc.tcl flow/report.tcl $$(SDC_$(1)) $(COMMON))
+KEY_skew_$(1) := $$(call key,$$(KEY_cts_$(1)),flow/skew.tcl constraints/$(1).skew flow/rc.tcl flow/report.tcl $$(SDC_$(1)) $(COMMON))
+KEY_repair_$(1) := $$(call key,$$(KEY_skew_$(1)),flow/repair.tcl flow/corners.tcl flow/rc.tcl flow/report.tcl $$(SDC_$(1)) $(COMMON))
+KEY_groute_$(1) := $$(call key,$$(KEY_repair_$(1)),flow/global_route.tcl flow/corners.tcl flow/rc.tcl flow/report.tcl $$(SDC_$(1)) $(COMMON))
+KEY_route_$(1) := $$(call key,$$(KEY_groute_$(1)),flow/detail_route.tcl flow/corners.tcl flow/rc.tcl flow/report.tcl $$(SDC_$(1)) $(COMMON))
 
 $$(call stamp,$(1),synth):
 	rm -f $(BUILD)/$(1)/stamps/synth.*
@@ -87,6 +94,38 @@ $$(call stamp,$(1),place): $$(call stamp,$(1),global_place)
 	rm -f $(BUILD)/$(1)/stamps/place.*
 	$$(call run_openroad,$(1),place,flow/place.tcl)
 	touch $$@
+
+$$(call stamp,$(1),cts): $$(call stamp,$(1),place)
+	rm -f $(BUILD)/$(1)/stamps/cts.*
+	$$(call run_openroad,$(1),cts,$$(CTS_SCRIPT_$(1)))
+	touch $$@
+
+$$(call stamp,$(1),skew): $$(call stamp,$(1),cts)
+	rm -f $(BUILD)/$(1)/stamps/skew.*
+	$$(call run_openroad,$(1),skew,flow/skew.tcl)
+	touch $$@
+
+$$(call stamp,$(1),repair): $$(call stamp,$(1),skew)
+	rm -f $(BUILD)/$(1)/stamps/repair.*
+	$$(call run_openroad,$(1),repair,flow/repair.tcl)
+	touch $$@
+
+$$(call stamp,$(1),groute): $$(call stamp,$(1),repair)
+	rm -f $(BUILD)/$(1)/stamps/groute.*
+	$$(call run_openroad,$(1),groute,flow/global_route.tcl)
+	touch $$@
+
+$$(call stamp,$(1),route): $$(call stamp,$(1),groute)
+	rm -f $(BUILD)/$(1)/stamps/route.*
+	$$(call run_openroad,$(1),route,flow/detail_route.tcl)
+	touch $$@
+
+cts-$(1): $$(call stamp,$(1),cts)
+skew-$(1): $$(call stamp,$(1),skew)
+repair-$(1): $$(call stamp,$(1),repair)
+groute-$(1): $$(call stamp,$(1),groute)
+route-$(1): $$(call stamp,$(1),route)
+.PHONY: cts-$(1) skew-$(1) repair-$(1) groute-$(1) route-$(1)
 
 synth-$(1): $$(call stamp,$(1),synth)
 floorplan-$(1): $$(call stamp,$(1),floorplan)
@@ -182,5 +221,8 @@ ci-function:
 
 ci: ci-function ci-flow check-floorplan-ci check-floorplan-fails early-ci four-state four-state-fails
 	@echo "ci: 8 passed, 0 failed"
+
+# STAGE FRAGMENTS
+-include mk/*.mk
 
 .PHONY: abstract-beam_cluster place ci ci-function ci-flow check-floorplan-ci check-floorplan-fails early-ci four-state four-state-fails

@@ -6,6 +6,9 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 # OPERATING MODE
 # Functional mode keeps the reset synchroniser in the path
 set_case_analysis 0 [get_ports test_mode]
+# Scan shift is timed in its own mode. Left free here, scan_en's budget would have to
+# reach every clock gate's test enable through its 7,600-flop tree.
+set_case_analysis 0 [get_ports scan_en]
 
 # ON-CHIP VARIATION
 set_timing_derate -early 0.95 -cell_delay

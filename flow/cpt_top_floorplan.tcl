@@ -31,8 +31,10 @@ place_macro -macro_name u_dyn_table0/u_macro -orientation R0 \
     -location [list $core_x [expr {$core_top - $table_height}]]
 place_macro -macro_name u_dyn_table1/u_macro -orientation R0 \
     -location [list [expr {$core_x + $table_width + $sram_gap}] [expr {$core_top - $table_height}]]
+# place_macro snaps the location to its grid, up to 0.19 um past the core's east edge,
+# so the FIFO starts a site further west
 place_macro -macro_name u_meas_fifo/u_macro -orientation R0 \
-    -location [list [expr {$core_right - $fifo_width}] [expr {$core_top - $fifo_height}]]
+    -location [list [expr {$core_right - $fifo_width - 0.48}] [expr {$core_top - $fifo_height}]]
 
 # PINS
 # Signal pins stay on the band's share of each edge: ADC west, host and scan north between
