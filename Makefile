@@ -153,7 +153,7 @@ endef
 # cluster from its abstract.
 KEY_floorplan_beam_cluster = $(call key,$(KEY_synth_beam_cluster)$(KEY_synth_cpt_top),flow/floorplan.tcl flow/beam_cluster_floorplan.tcl $(SDC_beam_cluster) $(COMMON))
 FLOORPLAN_NEEDS_beam_cluster = $(call stamp,cpt_top,synth)
-KEY_abstract_beam_cluster = $(call key,$(KEY_place_beam_cluster),flow/abstract.tcl $(SDC_beam_cluster) flow/kit.tcl)
+KEY_abstract_beam_cluster = $(call key,$(KEY_route_beam_cluster),flow/abstract.tcl $(SDC_beam_cluster) flow/kit.tcl)
 KEY_floorplan_cpt_top = $(call key,$(KEY_synth_cpt_top)$(KEY_abstract_beam_cluster),flow/floorplan.tcl flow/cpt_top_floorplan.tcl $(SDC_cpt_top) $(COMMON))
 FLOORPLAN_NEEDS_cpt_top = $(call stamp,beam_cluster,abstract)
 
@@ -161,11 +161,11 @@ $(foreach level,$(LEVELS),$(eval $(call level_sources,$(level))))
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # CLUSTER ABSTRACT
-# One session a corner, and the SDC is read without driving cells.
-$(call stamp,beam_cluster,abstract): $(call stamp,beam_cluster,place)
+# One session a corner from the routed cluster, and the SDC is read without driving cells.
+$(call stamp,beam_cluster,abstract): $(call stamp,beam_cluster,route)
 	rm -f $(BUILD)/beam_cluster/stamps/abstract.*
 	for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
-	    CORNER=$$corner LEVEL=beam_cluster OUT=$(BUILD)/beam_cluster SDC_FUNC=$(SDC_beam_cluster) \
+	    CORNER=$$corner LEVEL=beam_cluster OUT=$(BUILD)/beam_cluster ODB=$(BUILD)/beam_cluster/final.odb SDC_FUNC=$(SDC_beam_cluster) \
 	        $(OPENROAD) flow/abstract.tcl > $(BUILD)/beam_cluster/abstract_$$corner.log 2>&1 || \
 	        { tail -20 $(BUILD)/beam_cluster/abstract_$$corner.log; exit 1; }; \
 	done

@@ -7,3 +7,4 @@ Pennywort-CPT
    plan
    interface
    design_review
+   integration

@@ -1,0 +1,35 @@
+source $::env(FLOW_DIR)/corners.tcl
+read_db $out/skew.odb
+
+# CONSTRAINTS AFTER THE TREE
+# Port budgets count from the mean clock arrival, so the SDC is read again with the
+# tree in place.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+source $::env(FLOW_DIR)/rc.tcl
+estimate_parasitics -placement
+
+# ELECTRICAL REPAIR
+repair_design -slew_margin 10 -cap_margin 10
+
+# SETUP REPAIR
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05 -skip_last_gasp
+
+# HOLD REPAIR
+# Offsets from the skew schedule have already moved the SRAM inputs, so only the rest
+# is left to buffers.
+repair_timing -hold -hold_margin 0.03 -allow_setup_violations -max_buffer_percent 8
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# REPORT
+set stage repair
+source $::env(FLOW_DIR)/report.tcl
+
+write_db $out/repair.odb

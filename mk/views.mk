@@ -1,0 +1,100 @@
+# HAND-OFF VIEWS
+# Every view of a level comes from its routed database, build/LEVEL/final.odb, and lands
+# in build/LEVEL/views.
+
+export FLOW_HOME ?= /opt/orfs/flow
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_MODES := func shift
+LATENCY_STAGE ?= final
+BLOCKS_beam_cluster :=
+BLOCKS_cpt_top := beam_cluster
+
+# STREAM
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_SRAMS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+GDS_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+GDS_LEFS := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+    $(KIT_SRAMS:%=$(KIT_REF)/sg13g2_sram/lef/%.lef)
+GDS_CELLS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_SRAMS:%=$(KIT_REF)/sg13g2_sram/gds/%.gds)
+
+define views_rules
+VIEWS_$(1) := $(BUILD)/$(1)/views
+VIEW_FILES_$(1) := $$(addprefix $$(VIEWS_$(1))/$(1), .gds .lef .v .pwr.v \
+    $$(VIEW_CORNERS:%=_%.lib) $$(VIEW_CORNERS:%=_%.spef) $$(VIEW_MODES:%=.%.sdc))
+
+# A hardened block is placed by its abstract and streamed from its own GDS
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/gds.py $$(foreach block,$$(BLOCKS_$(1)),$(BUILD)/$$(block)/abstract/$$(block).lef $(BUILD)/$$(block)/final.gds)
+	python3 flow/gds.py --def $$< --map $(GDS_MAP) \
+	    --lef $(GDS_LEFS) $$(foreach block,$$(BLOCKS_$(1)),$(BUILD)/$$(block)/abstract/$$(block).lef) \
+	    --gds $(GDS_CELLS) $$(foreach block,$$(BLOCKS_$(1)),--block $$(block)=$(BUILD)/$$(block)/final.gds) \
+	    --out $$@ 2>&1 | tee $(BUILD)/$(1)/gds.log
+
+$$(VIEWS_$(1))/$(1).gds: $(BUILD)/$(1)/final.gds
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+# TIMING VIEWS AND PARASITICS, ONE SESSION A CORNER
+$$(VIEWS_$(1))/$(1)_%.lib $$(VIEWS_$(1))/$(1)_%.spef: $(BUILD)/$(1)/final.odb $(SDC_$(1)) flow/abstract.tcl flow/$(1).tcl flow/kit.tcl $$(foreach block,$$(BLOCKS_$(1)),$(BUILD)/$$(block)/abstract/$$(block)_%.lib)
+	mkdir -p $$(VIEWS_$(1))
+	CORNER=$$* LEVEL=$(1) OUT=$(BUILD)/$(1) ODB=$$< VIEWS=$$(VIEWS_$(1)) SDC_FUNC=$(SDC_$(1)) \
+	    $(OPENROAD) flow/abstract.tcl > $$(VIEWS_$(1))/abstract_$$*.log 2>&1 || \
+	    { tail -20 $$(VIEWS_$(1))/abstract_$$*.log; exit 1; }
+	! grep -E '$(UNMATCHED)' $$(VIEWS_$(1))/abstract_$$*.log
+	test -s $$(VIEWS_$(1))/$(1)_$$*.spef || { echo "$(1) has no extracted parasitics at $$*"; exit 1; }
+
+$$(VIEWS_$(1))/$(1).lef: $$(VIEWS_$(1))/$(1)_slow_1p08V_125C.lib
+	test -s $$@
+
+# NETLISTS AND CONSTRAINTS, ONE SESSION A MODE
+$$(addprefix $$(VIEWS_$(1))/$(1), .v .pwr.v $$(VIEW_MODES:%=.%.sdc)) &: $(BUILD)/$(1)/final.odb $$(VIEWS_$(1))/$(1)_slow_1p08V_125C.spef flow/views.tcl $$(VIEW_MODES:%=constraints/$(1).%.sdc)
+	for mode in $(VIEW_MODES); do \
+	    MODE=$$$$mode LEVEL=$(1) ODB=$$< SPEF=$$(VIEWS_$(1))/$(1)_slow_1p08V_125C.spef SDC=constraints/$(1).$$$$mode.sdc \
+	        VIEWS=$$(VIEWS_$(1)) $(OPENROAD) flow/views.tcl > $$(VIEWS_$(1))/views_$$$$mode.log 2>&1 || \
+	        { tail -20 $$(VIEWS_$(1))/views_$$$$mode.log; exit 1; }; \
+	    ! grep -E '$(UNMATCHED)' $$(VIEWS_$(1))/views_$$$$mode.log || exit 1; \
+	done
+
+views-$(1): $$(VIEW_FILES_$(1))
+gds-$(1): $(BUILD)/$(1)/final.gds
+
+# CLOCK LATENCY
+# The mean latency of each clock at the level's registers at slow and fast. The routed
+# database is measured with its views' SPEF; an earlier stage (LATENCY_STAGE=cts) with
+# wires estimated from placement.
+clock-latency-$(1): $(BUILD)/$(1)/$$(LATENCY_STAGE).odb $$(if $$(filter final,$$(LATENCY_STAGE)),$$(VIEWS_$(1))/$(1)_slow_1p08V_125C.spef $$(VIEWS_$(1))/$(1)_fast_1p32V_m40C.spef)
+	mkdir -p $$(VIEWS_$(1))
+	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	    LEVEL=$(1) CORNER=$$$$corner ODB=$$< SDC_FUNC=$(SDC_$(1)) \
+	        SPEF=$$(if $$(filter final,$$(LATENCY_STAGE)),$$(VIEWS_$(1))/$(1)_$$$$corner.spef) \
+	        $(OPENROAD) checks/clock_latency.tcl || exit 1; \
+	done 2>&1 | tee $$(VIEWS_$(1))/clock_latency_$$(LATENCY_STAGE).log
+
+.PHONY: views-$(1) gds-$(1) clock-latency-$(1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call views_rules,$(level))))
+
+views: $(LEVELS:%=views-%)
+
+# FAILING CASES
+# The stream must reject a placed cell that has no GDS and a via that no LEF defines.
+check-gds-fails:
+	mkdir -p $(BUILD)/views/cases
+	if python3 flow/gds.py --def tests/cases/gds_bad.def --map $(GDS_MAP) --lef $(GDS_LEFS) tests/cases/gds_bad.lef \
+	    --gds $(GDS_CELLS) --out $(BUILD)/views/cases/gds_bad.gds > $(BUILD)/views/cases/gds_bad.log 2>&1; then \
+	    echo "the stream passed a layout with a missing cell and a missing via"; exit 1; \
+	fi
+	grep -E '^error: cell gds_bad_spare is empty' $(BUILD)/views/cases/gds_bad.log
+	grep -E '^error: 1 vias of the DEF are missing' $(BUILD)/views/cases/gds_bad.log
+	grep -E '^GDS FAILED' $(BUILD)/views/cases/gds_bad.log
+
+# The latency script must refuse a database without a clock tree, such as the placed cluster.
+check-clock-latency-fails: $(BUILD)/beam_cluster/place.odb
+	mkdir -p $(BUILD)/views/cases
+	if LEVEL=beam_cluster CORNER=slow_1p08V_125C ODB=$< SPEF=$(BUILD)/beam_cluster/views/beam_cluster_slow_1p08V_125C.spef \
+	    SDC_FUNC=$(SDC_beam_cluster) $(OPENROAD) checks/clock_latency.tcl > $(BUILD)/views/cases/clock_latency_bad.log 2>&1; then \
+	    echo "the latency script measured a database without a clock tree"; exit 1; \
+	fi
+	grep -E '^CLOCK LATENCY FAILED: no clock tree' $(BUILD)/views/cases/clock_latency_bad.log
+
+.PHONY: views check-gds-fails check-clock-latency-fails
