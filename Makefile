@@ -55,9 +55,9 @@ KEY_global_place_$(1) := $$(call key,$$(KEY_tap_$(1)),flow/global_place.tcl flow
 KEY_place_$(1) := $$(call key,$$(KEY_global_place_$(1)),flow/place.tcl flow/rc.tcl flow/report.tcl $$(SDC_$(1)) $(COMMON))
 KEY_cts_$(1) := $$(call key,$$(KEY_place_$(1)),$$(CTS_SCRIPT_$(1)) flow/rc.tcl flow/report.tcl $$(SDC_$(1)) $(COMMON))
 KEY_skew_$(1) := $$(call key,$$(KEY_cts_$(1)),flow/skew.tcl constraints/$(1).skew flow/rc.tcl flow/report.tcl $$(SDC_$(1)) $(COMMON))
-KEY_repair_$(1) := $$(call key,$$(KEY_skew_$(1)),flow/repair.tcl flow/corners.tcl flow/rc.tcl flow/report.tcl $$(SDC_$(1)) $(COMMON))
-KEY_groute_$(1) := $$(call key,$$(KEY_repair_$(1)),flow/global_route.tcl flow/corners.tcl flow/rc.tcl flow/report.tcl $$(SDC_$(1)) $(COMMON))
-KEY_route_$(1) := $$(call key,$$(KEY_groute_$(1)),flow/detail_route.tcl flow/corners.tcl flow/rc.tcl flow/report.tcl $$(SDC_$(1)) $(COMMON))
+KEY_repair_$(1) := $$(call key,$$(KEY_skew_$(1)),flow/repair.tcl flow/scan_enable.tcl flow/corners.tcl flow/rc.tcl flow/report.tcl $$(SDC_$(1)) $(COMMON))
+KEY_groute_$(1) := $$(call key,$$(KEY_repair_$(1)),flow/global_route.tcl flow/scan_enable.tcl flow/corners.tcl flow/rc.tcl flow/report.tcl $$(SDC_$(1)) $(COMMON))
+KEY_route_$(1) := $$(call key,$$(KEY_groute_$(1)),flow/detail_route.tcl flow/scan_enable.tcl flow/corners.tcl flow/rc.tcl $$(SDC_$(1)) $(COMMON))
 
 $$(call stamp,$(1),synth):
 	rm -f $(BUILD)/$(1)/stamps/synth.*

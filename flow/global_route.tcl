@@ -2,6 +2,7 @@ source $::env(FLOW_DIR)/corners.tcl
 read_db $out/repair.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
+source $::env(FLOW_DIR)/scan_enable.tcl
 source $::env(FLOW_DIR)/rc.tcl
 
 # LAYER ADJUSTMENTS

@@ -6,6 +6,7 @@ read_db $out/skew.odb
 # tree in place.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
+source $::env(FLOW_DIR)/scan_enable.tcl
 source $::env(FLOW_DIR)/rc.tcl
 estimate_parasitics -placement
 

@@ -49,15 +49,19 @@ proc mean_latency {pins} {
 }
 
 # REFERENCE
-# Offsets count from the mean latency of the registers that the schedule leaves alone
-proc reference_latency {scheduled} {
+# Offsets count from the mean latency of the registers of the same clock that the
+# schedule leaves alone
+proc clock_of {pins} {
+    set vertex [lindex [[lindex $pins 0] vertices] 0]
+    return [lindex [dict keys [::clock_arrival::at_vertex $vertex rise]] 0]
+}
+
+proc reference_latency {scheduled clock} {
     set sums {}
-    dict for {clock pins} [::clock_arrival::latencies] {
-        dict for {pin corners} $pins {
-            if {[dict exists $scheduled [get_full_name $pin]]} continue
-            dict for {corner time} $corners {
-                dict lappend sums $corner [expr {$time * 1e9}]
-            }
+    dict for {pin corners} [dict get [::clock_arrival::latencies] $clock] {
+        if {[dict exists $scheduled [get_full_name $pin]]} continue
+        dict for {corner time} $corners {
+            dict lappend sums $corner [expr {$time * 1e9}]
         }
     }
     return [dict map {corner values} $sums {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
@@ -72,8 +76,9 @@ foreach row $schedule {
 
 proc offsets {row} {
     global scheduled
-    set reference [reference_latency $scheduled]
-    set served [mean_latency [pins_of [lindex $row 0]]]
+    set pins [pins_of [lindex $row 0]]
+    set reference [reference_latency $scheduled [clock_of $pins]]
+    set served [mean_latency $pins]
     return [dict map {corner time} $served {expr {$time - [dict get $reference $corner]}}]
 }
 
@@ -120,7 +125,7 @@ set tapped 0
 foreach row $schedule {
     lassign $row pattern path slow fast taps reason
     if {$slow >= 0} continue
-    set reference [dict get [reference_latency $scheduled] slow]
+    set reference [dict get [reference_latency $scheduled [clock_of [pins_of $pattern]]] slow]
     set target [expr {$reference + $slow}]
     foreach tap [pins_of $taps] {
         set iterm [$block findITerm [db_name $tap]]
