@@ -1,6 +1,6 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
-.DEFAULT_GOAL := place
+.DEFAULT_GOAL := all
 
 export PDK_ROOT ?= /opt/pdk
 export TMPDIR := /tmp
@@ -120,6 +120,10 @@ $$(call stamp,$(1),route): $$(call stamp,$(1),groute)
 	$$(call run_openroad,$(1),route,flow/detail_route.tcl)
 	touch $$@
 
+# The routed database and its DEF and netlist come from the route stage
+$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v: $$(call stamp,$(1),route)
+	test -f $$@ && touch $$@
+
 cts-$(1): $$(call stamp,$(1),cts)
 skew-$(1): $$(call stamp,$(1),skew)
 repair-$(1): $$(call stamp,$(1),repair)
@@ -225,4 +229,24 @@ ci: ci-function ci-flow check-floorplan-ci check-floorplan-fails early-ci four-s
 # STAGE FRAGMENTS
 -include mk/*.mk
 
-.PHONY: abstract-beam_cluster place ci ci-function ci-flow check-floorplan-ci check-floorplan-fails early-ci four-state four-state-fails
+# BUILD AND HAND-OFF
+all: views
+
+# SIGN-OFF
+# Each level is built to GDS, signed off, and then held to the project's own checks.
+# Every step runs, and the target fails at the end if any of them failed.
+SIGNOFF_JOBS ?= 6
+OWN_CHECKS := own-checks-timing own-checks-geometry scan-shift scan-shift-fails \
+    four-state four-state-fails check-gds-fails check-clock-latency-fails
+
+signoff: gds-beam_cluster abstract-beam_cluster gds-cpt_top
+	status=0; \
+	for level in $(LEVELS); do \
+	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) || status=1; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+.PHONY: all signoff abstract-beam_cluster place ci ci-function ci-flow check-floorplan-ci check-floorplan-fails early-ci four-state four-state-fails

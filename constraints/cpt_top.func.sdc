@@ -46,21 +46,35 @@ set_output_delay {*}$outside -max 2.9 [get_ports {tb_phase* tb_phase_valid}]
 set_output_delay {*}$outside -min 0.0 [get_ports {tb_phase* tb_phase_valid}]
 
 # SCAN PORTS
-# With scan_en held low the chain ends still drive scan_out, so the scan ports get the
-# cluster budget against clk_core. Chain ends in clk_adc and clk_host fall under the
-# crossing bounds below.
+# With scan_en held low the chain ends still drive scan_out, so each scan port gets the
+# cluster budget against the clock of its chain. Chains 0 to 15 run through the clusters,
+# 16 is the top's clk_adc chain, 17 its clk_host chain and 18 and 19 its clk_core chains.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[18] scan_in[19]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[18] scan_out[19]}]
 set outside [at_mean_arrival clk_core]
-set_input_delay {*}$outside -max 4.0 [get_ports scan_in*]
-set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 4.0 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
+set_input_delay {*}$outside -max 4.0 $core_scan_in
+set_input_delay {*}$outside -min 0.0 $core_scan_in
+set_output_delay {*}$outside -max 4.0 $core_scan_out
+set_output_delay {*}$outside -min 0.0 $core_scan_out
+set outside [at_mean_arrival clk_adc]
+set_input_delay {*}$outside -max 4.0 [get_ports {scan_in[16]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[16]}]
+set_output_delay {*}$outside -max 4.0 [get_ports {scan_out[16]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[16]}]
+set outside [at_mean_arrival clk_host]
+set_input_delay {*}$outside -max 4.0 [get_ports {scan_in[17]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[17]}]
+set_output_delay {*}$outside -max 4.0 [get_ports {scan_out[17]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[17]}]
 
 # RESETS
-# Each reset is asserted asynchronously and released by its own synchroniser, so only
-# the wire to the synchroniser is bounded
-set_input_delay {*}[at_mean_arrival clk_core] 0.0 [get_ports rst_core_n]
-set_input_delay {*}[at_mean_arrival clk_adc] 0.0 [get_ports rst_adc_n]
-set_input_delay {*}[at_mean_arrival clk_host] 0.0 [get_ports rst_host_n]
+# Each reset is asserted asynchronously and released by its own synchroniser in every
+# domain that it clears, so only the wire to the synchronisers is bounded. The bound
+# counts from the port itself: rst_core_n also reaches the clk_adc and clk_host
+# synchronisers, which a reference to the core tree's mean arrival would charge with 4 ns.
+set_input_delay -clock clk_core 0.0 [get_ports rst_core_n]
+set_input_delay -clock clk_adc 0.0 [get_ports rst_adc_n]
+set_input_delay -clock clk_host 0.0 [get_ports rst_host_n]
 set_max_delay 5.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_adc_n rst_host_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_adc_n rst_host_n}]
 
