@@ -55,9 +55,10 @@ KEY_global_place_$(1) := $$(call key,$$(KEY_tap_$(1)),flow/global_place.tcl flow
 KEY_place_$(1) := $$(call key,$$(KEY_global_place_$(1)),flow/place.tcl flow/rc.tcl flow/report.tcl $$(SDC_$(1)) $(COMMON))
 KEY_cts_$(1) := $$(call key,$$(KEY_place_$(1)),$$(CTS_SCRIPT_$(1)) flow/rc.tcl flow/report.tcl $$(SDC_$(1)) $(COMMON))
 KEY_skew_$(1) := $$(call key,$$(KEY_cts_$(1)),flow/skew.tcl constraints/$(1).skew flow/rc.tcl flow/report.tcl $$(SDC_$(1)) $(COMMON))
-KEY_repair_$(1) := $$(call key,$$(KEY_skew_$(1)),flow/repair.tcl flow/scan_enable.tcl flow/corners.tcl flow/rc.tcl flow/report.tcl $$(SDC_$(1)) $(COMMON))
-KEY_groute_$(1) := $$(call key,$$(KEY_repair_$(1)),flow/global_route.tcl flow/scan_enable.tcl flow/corners.tcl flow/rc.tcl flow/report.tcl $$(SDC_$(1)) $(COMMON))
-KEY_route_$(1) := $$(call key,$$(KEY_groute_$(1)),flow/detail_route.tcl flow/scan_enable.tcl flow/corners.tcl flow/rc.tcl $$(SDC_$(1)) $(COMMON))
+KEY_repair_$(1) := $$(call key,$$(KEY_skew_$(1)),flow/repair.tcl flow/flow_limits.tcl flow/corners.tcl flow/rc.tcl flow/report.tcl $$(SDC_$(1)) $(COMMON))
+KEY_groute_$(1) := $$(call key,$$(KEY_repair_$(1)),flow/global_route.tcl flow/flow_limits.tcl flow/corners.tcl flow/rc.tcl flow/report.tcl $$(SDC_$(1)) $(COMMON))
+KEY_route_$(1) := $$(call key,$$(KEY_groute_$(1)),flow/detail_route.tcl flow/flow_limits.tcl flow/corners.tcl flow/rc.tcl $$(SDC_$(1)) $(COMMON))
+KEY_eco_$(1) := $$(call key,$$(KEY_route_$(1)),flow/eco.tcl flow/flow_limits.tcl flow/corners.tcl flow/rc.tcl $$(SDC_$(1)) $(COMMON))
 
 $$(call stamp,$(1),synth):
 	rm -f $(BUILD)/$(1)/stamps/synth.*
@@ -120,9 +121,17 @@ $$(call stamp,$(1),route): $$(call stamp,$(1),groute)
 	$$(call run_openroad,$(1),route,flow/detail_route.tcl)
 	touch $$@
 
-# The routed database and its DEF and netlist come from the route stage
-$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v: $$(call stamp,$(1),route)
+# The final database and its DEF and netlist come from the ECO stage on the routed one
+$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v: $$(call stamp,$(1),eco)
 	test -f $$@ && touch $$@
+
+$$(call stamp,$(1),eco): $$(call stamp,$(1),route)
+	rm -f $(BUILD)/$(1)/stamps/eco.*
+	$$(call run_openroad,$(1),eco,flow/eco.tcl)
+	touch $$@
+
+eco-$(1): $$(call stamp,$(1),eco)
+.PHONY: eco-$(1)
 
 cts-$(1): $$(call stamp,$(1),cts)
 skew-$(1): $$(call stamp,$(1),skew)
@@ -143,8 +152,8 @@ place-$(1): $$(call stamp,$(1),place)
 check-floorplan-$(1): place-$(1)
 	LEVEL=$(1) OUT=$(BUILD)/$(1) ODB=$(BUILD)/$(1)/place.odb $(OPENROAD) checks/floorplan_check.tcl
 
-image-$(1): place-$(1)
-	LEVEL=$(1) OUT=$(BUILD)/$(1) IMAGE=runs/$(1)_place.png IMAGE_WIDTH=$(IMAGE_WIDTH_$(1)) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl
+image-$(1): $(BUILD)/$(1)/final.odb
+	LEVEL=$(1) OUT=$(BUILD)/$(1) STAGE=final IMAGE=runs/$(1)_final.png IMAGE_WIDTH=$(IMAGE_WIDTH_$(1)) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl
 
 early-$(1): place-$(1)
 	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/place.odb
@@ -157,7 +166,7 @@ endef
 # cluster from its abstract.
 KEY_floorplan_beam_cluster = $(call key,$(KEY_synth_beam_cluster)$(KEY_synth_cpt_top),flow/floorplan.tcl flow/beam_cluster_floorplan.tcl $(SDC_beam_cluster) $(COMMON))
 FLOORPLAN_NEEDS_beam_cluster = $(call stamp,cpt_top,synth)
-KEY_abstract_beam_cluster = $(call key,$(KEY_route_beam_cluster),flow/abstract.tcl $(SDC_beam_cluster) flow/kit.tcl)
+KEY_abstract_beam_cluster = $(call key,$(KEY_eco_beam_cluster),flow/abstract.tcl $(SDC_beam_cluster) flow/kit.tcl)
 KEY_floorplan_cpt_top = $(call key,$(KEY_synth_cpt_top)$(KEY_abstract_beam_cluster),flow/floorplan.tcl flow/cpt_top_floorplan.tcl $(SDC_cpt_top) $(COMMON))
 FLOORPLAN_NEEDS_cpt_top = $(call stamp,beam_cluster,abstract)
 
@@ -166,7 +175,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # CLUSTER ABSTRACT
 # One session a corner from the routed cluster, and the SDC is read without driving cells.
-$(call stamp,beam_cluster,abstract): $(call stamp,beam_cluster,route)
+$(call stamp,beam_cluster,abstract): $(call stamp,beam_cluster,eco)
 	rm -f $(BUILD)/beam_cluster/stamps/abstract.*
 	for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
 	    CORNER=$$corner LEVEL=beam_cluster OUT=$(BUILD)/beam_cluster ODB=$(BUILD)/beam_cluster/final.odb SDC_FUNC=$(SDC_beam_cluster) \

@@ -648,3 +648,9 @@ crossing that it touches.
 
 A sample FIFO overflow also stops every beam. A stopped beam keeps producing records with the
 tracking bit clear until the host starts it again.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``d7930f6``. From there on an RTL change needs a reason from a
+report, a review or a failing test, and the change and its reason are recorded together.

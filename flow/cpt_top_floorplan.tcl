@@ -16,9 +16,10 @@ foreach name $clusters {
 set cluster_top [expr {$core_y + [[[$block findInst [lindex $clusters 0]] getMaster] getHeight] / double($dbu)}]
 
 # SRAMS
-# The dynamics tables line the north edge from the west corner and the measurement FIFO
-# takes the north-east corner, all with pins facing south into the band. The gap between
-# the second table and the FIFO keeps the north pins clear of the SRAMs.
+# The first dynamics table takes the north-west corner, and the second stands beside the
+# measurement FIFO in the north-east corner, all with pins facing south into the band.
+# With both tables in the west half, the band under them (146 um) overflowed at global
+# route by 27,000 gcell edges; the interpolator now sits in full band height between them.
 set sram_gap 40.0
 proc master_size {name} {
     set master [[[ord::get_db_block] findInst $name] getMaster]
@@ -29,16 +30,18 @@ lassign [master_size u_dyn_table0/u_macro] table_width table_height
 lassign [master_size u_meas_fifo/u_macro] fifo_width fifo_height
 place_macro -macro_name u_dyn_table0/u_macro -orientation R0 \
     -location [list $core_x [expr {$core_top - $table_height}]]
-place_macro -macro_name u_dyn_table1/u_macro -orientation R0 \
-    -location [list [expr {$core_x + $table_width + $sram_gap}] [expr {$core_top - $table_height}]]
 # place_macro snaps the location to its grid, up to 0.19 um past the core's east edge,
 # so the FIFO starts a site further west
+set fifo_x [expr {$core_right - $fifo_width - 0.48}]
 place_macro -macro_name u_meas_fifo/u_macro -orientation R0 \
-    -location [list [expr {$core_right - $fifo_width - 0.48}] [expr {$core_top - $fifo_height}]]
+    -location [list $fifo_x [expr {$core_top - $fifo_height}]]
+set table1_x [expr {$fifo_x - $sram_gap - $table_width}]
+place_macro -macro_name u_dyn_table1/u_macro -orientation R0 \
+    -location [list $table1_x [expr {$core_top - $table_height}]]
 
 # PINS
 # Signal pins stay on the band's share of each edge: ADC west, host and scan north between
-# the SRAMs, timebase east.
+# the two tables, timebase east.
 proc port_names {patterns} {
     set names {}
     foreach pattern $patterns {
@@ -51,8 +54,8 @@ proc port_names {patterns} {
     return $names
 }
 set band_bottom [expr {$cluster_top + 2 * $macro_halo}]
-set north_from [expr {$core_x + 2 * $table_width + $sram_gap + $macro_halo}]
-set north_to [expr {$core_right - $fifo_width - $macro_halo}]
+set north_from [expr {$core_x + $table_width + $macro_halo}]
+set north_to [expr {$table1_x - $macro_halo}]
 set north_middle [expr {($north_from + $north_to) / 2}]
 set_io_pin_constraint -region [format "left:%.2f-%.2f" $band_bottom [expr {$core_top - $table_height - $macro_halo}]] \
     -pin_names [port_names {clk_adc rst_adc_n adc_*}]

@@ -2,7 +2,7 @@ source $::env(FLOW_DIR)/corners.tcl
 read_db $out/groute.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
-source $::env(FLOW_DIR)/scan_enable.tcl
+source $::env(FLOW_DIR)/flow_limits.tcl
 source $::env(FLOW_DIR)/rc.tcl
 
 # DETAILED ROUTE
@@ -31,8 +31,4 @@ if {[file exists $out/route.drc.rpt]} {
 }
 puts "route drc markers $drc_count"
 
-write_db $out/final.odb
-write_def $out/final.def
-write_verilog $out/final.v
-
-# Routed timing is read from sign-off's extraction
+write_db $out/route.odb

@@ -68,7 +68,12 @@ if {$level eq "beam_cluster"} {
     set core_width [expr {ceil($core_width / $site_width) * $site_width}]
     set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
 } else {
-    # The band spans four clusters and three channels, so its height follows from its area
+    # The band spans four clusters and three channels, so its height follows from its area.
+    # Scan, the clock trunk and repair grew the top's cells by 29% from synthesis in run
+    # top-6, and a band sized without that ended at 62% and overflowed at global route
+    # under the SRAMs, so the band is sized for 56% after that growth.
+    set band_growth 1.29
+    set core_area [expr {($cell_area * $band_growth + $macro_area) / $utilisation}]
     set cluster [lindex $block_insts 0]
     set cluster_width [expr {[[$cluster getMaster] getWidth] / 1e3}]
     set cluster_height [expr {[[$cluster getMaster] getHeight] / 1e3}]

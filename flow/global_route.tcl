@@ -2,18 +2,28 @@ source $::env(FLOW_DIR)/corners.tcl
 read_db $out/repair.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
-source $::env(FLOW_DIR)/scan_enable.tcl
+source $::env(FLOW_DIR)/flow_limits.tcl
 source $::env(FLOW_DIR)/rc.tcl
 
 # LAYER ADJUSTMENTS
 # Metal2 holds the cells' pin access and crowds first, so it and Metal3 are derated hard.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-$max_layer 0.15
+# The top's band carries the cluster buses lengthwise in 265 um of height, and its
+# horizontal layers are derated less.
+set routing_adjustments [dict create \
+    beam_cluster [list Metal2 0.65 Metal3 0.5 Metal4-$max_layer 0.15] \
+    cpt_top [list Metal2 0.4 Metal3 0.3 Metal4-$max_layer 0.1]]
+foreach {layers adjustment} [dict get $routing_adjustments $level] {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
 set_routing_layers -signal $min_layer-$max_layer -clock Metal3-$max_layer
 
 # GLOBAL ROUTE
-global_route -congestion_iterations 50 -congestion_report_file $out/groute.congestion.rpt -verbose
+# The top's band still overflowed at the west end of the second table after 50 rounds, and
+# the rounds past 45 ran for half an hour, so the top stops at 30 and leaves what is left to
+# detailed routing
+set congestion_options [dict create beam_cluster {-congestion_iterations 50} \
+    cpt_top {-congestion_iterations 30 -allow_congestion}]
+global_route {*}[dict get $congestion_options $level] -congestion_report_file $out/groute.congestion.rpt -verbose
 
 # ANTENNA REPAIR
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20

@@ -1,3 +1,3 @@
 source $::env(FLOW_DIR)/kit.tcl
-read_db $::env(OUT)/place.odb
+read_db $::env(OUT)/$::env(STAGE).odb
 save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE)

@@ -6,22 +6,24 @@ read_db $out/skew.odb
 # tree in place.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
-source $::env(FLOW_DIR)/scan_enable.tcl
+source $::env(FLOW_DIR)/flow_limits.tcl
 source $::env(FLOW_DIR)/rc.tcl
 estimate_parasitics -placement
 
 # ELECTRICAL REPAIR
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 50
 
 # SETUP REPAIR
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.05 -skip_last_gasp
+repair_timing -setup -setup_margin 0.3 -skip_last_gasp
 
 # HOLD REPAIR
 # Offsets from the skew schedule have already moved the SRAM inputs, so only the rest
-# is left to buffers.
-repair_timing -hold -hold_margin 0.03 -allow_setup_violations -max_buffer_percent 8
+# is left to buffers. At the top, hold buffers that were allowed to cost setup went onto
+# the interpolator's multiplier paths and left them 1.24 ns short, so there they must not.
+set hold_options [dict create beam_cluster {-allow_setup_violations} cpt_top {}]
+repair_timing -hold -hold_margin 0.03 {*}[dict get $hold_options $level] -max_buffer_percent 8
 
 # DETAILED PLACEMENT
 detailed_placement

@@ -36,6 +36,8 @@ proc db_name {pin} {
 
 # Mean latency of a set of clock pins at each corner, in ns
 proc mean_latency {pins} {
+    sta::arrivals_invalid
+    sta::worst_slack_cmd max
     set sums {}
     foreach pin $pins {
         set vertex [lindex [$pin vertices] 0]
@@ -48,14 +50,27 @@ proc mean_latency {pins} {
     return [dict map {corner values} $sums {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
 }
 
+# Edits at a macro's pins can leave its other pins unsearched, so arrivals are found
+# afresh before each measurement, and each pin's clock is taken before any edit
+proc clock_of {pins} {
+    global pin_clocks
+    set name [get_full_name [lindex $pins 0]]
+    if {![dict exists $pin_clocks $name]} {
+        sta::arrivals_invalid
+        sta::worst_slack_cmd max
+        set vertex [lindex [[lindex $pins 0] vertices] 0]
+        dict set pin_clocks $name [lindex [dict keys [::clock_arrival::at_vertex $vertex rise]] 0]
+    }
+    set clock [dict get $pin_clocks $name]
+    if {$clock eq ""} {
+        error "$name has no clock arrival"
+    }
+    return $clock
+}
+
 # REFERENCE
 # Offsets count from the mean latency of the registers of the same clock that the
 # schedule leaves alone
-proc clock_of {pins} {
-    set vertex [lindex [[lindex $pins 0] vertices] 0]
-    return [lindex [dict keys [::clock_arrival::at_vertex $vertex rise]] 0]
-}
-
 proc reference_latency {scheduled clock} {
     set sums {}
     dict for {pin corners} [dict get [::clock_arrival::latencies] $clock] {
@@ -68,10 +83,12 @@ proc reference_latency {scheduled clock} {
 }
 
 set scheduled {}
+set pin_clocks {}
 foreach row $schedule {
     foreach pin [pins_of [lindex $row 0]] {
         dict set scheduled [get_full_name $pin] 1
     }
+    clock_of [pins_of [lindex $row 0]]
 }
 
 proc offsets {row} {
@@ -99,13 +116,14 @@ proc driver_iterm {net} {
     return ""
 }
 
-proc slow_latency {iterm} {
+proc slow_latency {iterm clock} {
+    sta::worst_slack_cmd max
     set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    if {![dict size $arrival]} {
+    if {![dict exists $arrival $clock]} {
         return ""
     }
-    return [expr {[dict get [lindex [dict values $arrival] 0] slow] * 1e9}]
+    return [expr {[dict get $arrival $clock slow] * 1e9}]
 }
 
 proc remove_unloaded {net} {
@@ -121,65 +139,95 @@ proc remove_unloaded {net} {
     }
 }
 
+# Tree nets of the clock that could feed the pin ahead of the target, latest first
+proc early_candidates {clock target tap_x tap_y} {
+    global block dbu
+    set source_port [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
+    sta::arrivals_invalid
+    set found {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [driver_iterm $net]
+        if {$driver ne "" && [string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
+            set latency [slow_latency $driver $clock]
+            if {$latency eq ""} continue
+            lassign [[$driver getInst] getLocation] x y
+        } elseif {$driver eq "" && [llength [$net getBTerms]] && [[lindex [$net getBTerms] 0] getName] eq $source_port} {
+            set latency 0.0
+            set box [[lindex [$net getBTerms] 0] getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        } else {
+            continue
+        }
+        set distance [expr {(abs($x - $tap_x) + abs($y - $tap_y)) / double($dbu)}]
+        if {$latency + 0.15 + 0.3e-3 * $distance < $target - 0.05} {
+            lappend found [list $latency $net $x $y $distance]
+        }
+    }
+    return [lsort -real -decreasing -index 0 $found]
+}
+
+# Each attempt builds the chain from one candidate and keeps it if the pin lands within
+# 80 ps of the intent, or ahead of it. Otherwise the chain is taken out again and the next
+# candidate at least 0.2 ns further upstream is tried.
 set tapped 0
 foreach row $schedule {
     lassign $row pattern path slow fast taps reason
     if {$slow >= 0} continue
-    set reference [dict get [reference_latency $scheduled [clock_of [pins_of $pattern]]] slow]
+    set clock [clock_of [pins_of $pattern]]
+    set reference [dict get [reference_latency $scheduled $clock] slow]
     set target [expr {$reference + $slow}]
     foreach tap [pins_of $taps] {
         set iterm [$block findITerm [db_name $tap]]
         set box [$iterm getBBox]
         set tap_x [expr {([$box xMin] + [$box xMax]) / 2}]
         set tap_y [expr {([$box yMin] + [$box yMax]) / 2}]
-        set best ""
-        set best_latency -1
-        foreach net [$block getNets] {
-            if {[$net getSigType] ne "CLOCK"} continue
-            set driver [driver_iterm $net]
-            if {$driver ne "" && [string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
-                set latency [slow_latency $driver]
-                if {$latency eq ""} continue
-                lassign [[$driver getInst] getLocation] x y
-            } elseif {$driver eq "" && [llength [$net getBTerms]]} {
-                set latency 0.0
-                set box [[lindex [$net getBTerms] 0] getBBox]
-                set x [expr {([$box xMin] + [$box xMax]) / 2}]
-                set y [expr {([$box yMin] + [$box yMax]) / 2}]
-            } else {
-                continue
-            }
-            set distance [expr {(abs($x - $tap_x) + abs($y - $tap_y)) / double($dbu)}]
-            set arrival [expr {$latency + 0.15 + 0.3e-3 * $distance}]
-            if {$arrival < $target - 0.05 && $latency > $best_latency} {
-                set best $net
-                set best_latency $latency
-                lassign [list $x $y $distance] from_x from_y best_distance
-            }
-        }
-        if {$best eq ""} {
-            error "no tree net switches early enough for $pattern"
-        }
+        set candidates [early_candidates $clock $target $tap_x $tap_y]
         set old [$iterm getNet]
         $iterm disconnect
         remove_unloaded $old
-        set stages [expr {max(1, int(ceil($best_distance / 400.0)))}]
-        set source $best
-        for {set stage 0} {$stage <= $stages} {incr stage} {
-            incr tapped
-            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] skew_tap_$tapped]
-            $buffer setLocation [expr {round($from_x + ($tap_x - $from_x) * $stage / double($stages))}] \
-                [expr {round($from_y + ($tap_y - $from_y) * $stage / double($stages))}]
-            $buffer setPlacementStatus PLACED
-            set net [odb::dbNet_create $block skew_tap_net_$tapped]
-            $net setSigType CLOCK
-            [$buffer findITerm A] connect $source
-            [$buffer findITerm X] connect $net
-            set source $net
+        set placed 0
+        set ceiling 1e9
+        foreach candidate $candidates {
+            lassign $candidate latency best from_x from_y distance
+            if {$latency > $ceiling} continue
+            set stages [expr {max(1, int(ceil($distance / 400.0)))}]
+            set source $best
+            set chain {}
+            for {set stage 0} {$stage <= $stages} {incr stage} {
+                incr tapped
+                set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] skew_tap_$tapped]
+                $buffer setLocation [expr {round($from_x + ($tap_x - $from_x) * $stage / double($stages))}] \
+                    [expr {round($from_y + ($tap_y - $from_y) * $stage / double($stages))}]
+                $buffer setPlacementStatus PLACED
+                set net [odb::dbNet_create $block skew_tap_net_$tapped]
+                $net setSigType CLOCK
+                [$buffer findITerm A] connect $source
+                [$buffer findITerm X] connect $net
+                lappend chain $buffer $net
+                set source $net
+            }
+            $iterm connect $source
+            estimate_parasitics -placement
+            set achieved [dict get [offsets $row] slow]
+            puts [format "%s tapped from %s at %.3f ns, %.0f um away, %d buffers: %.3f ns" \
+                [get_full_name $tap] [$best getName] $latency $distance $stages $achieved]
+            if {$achieved <= $slow + 0.08} {
+                set placed 1
+                break
+            }
+            $iterm disconnect
+            foreach {buffer net} $chain {
+                odb::dbInst_destroy $buffer
+                odb::dbNet_destroy $net
+            }
+            estimate_parasitics -placement
+            set ceiling [expr {$latency - 0.2}]
         }
-        $iterm connect $source
-        estimate_parasitics -placement
-        puts "[get_full_name $tap] tapped from [$best getName] at $best_latency ns, $best_distance um away, $stages buffers"
+        if {!$placed} {
+            error "no tree net switches early enough for $pattern"
+        }
     }
 }
 
@@ -203,14 +251,30 @@ foreach row $schedule {
             }
         }
         if {$cell eq ""} break
+        # A macro's pin can lie hundreds of microns from its origin, so the cell goes
+        # beside the pin itself
+        set added {}
         foreach tap [pins_of $taps] {
             set net [get_nets -of_objects $tap]
             set iterm [[ord::get_db_block] findITerm [db_name $tap]]
             lassign [[$iterm getInst] getLocation] x y
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                set box [$iterm getBBox]
+                set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            }
             incr inserted
             insert_buffer -buffer_cell $cell -net $net -load_pins [list $tap] \
                 -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
                 -buffer_name skew_delay_$inserted -net_name skew_net_$inserted
+            lappend added skew_delay_$inserted
+        }
+
+        # A cell that overshoots by more than the shortfall it was meant to cover comes out
+        estimate_parasitics -placement
+        if {abs($slow - [dict get [offsets $row] slow]) > $shortfall} {
+            remove_buffers {*}[get_cells $added]
+            break
         }
     }
     if {$slow < 0 && [dict get [offsets $row] slow] > $slow + 0.1} {

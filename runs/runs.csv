@@ -19,3 +19,8 @@ bc-5,beam_cluster,global_place,-93.553,-537548,-0.578,not run,not run,863293,pro
 bc-5,beam_cluster,place,0.017,0.0,-0.572,not run,not run,876573,die 877.92 x 1973.16 um; 44519 cells and 7643 flops synthesised; utilisation 0.559 at floorplan
 top-5,cpt_top,global_place,-0.566,-5.395,-0.609,not run,not run,267424,on bc-5's abstract (commit 764e043)
 top-5,cpt_top,place,0.030,0.0,-0.565,not run,not run,270278,die 3591.84 x 2260.44 um; utilisation 0.552 at floorplan and 0.585 placed; 13917 cells of its own
+bc-6,beam_cluster,cts,-1.018,-79.4,-1.896,not run,not run,933638,tree built with 4- and 8-drive buffers and no fixed buffer distance; SDC read before the tree (beam_cluster_clock_tree.rst)
+bc-6,beam_cluster,skew,-0.586,-37.0,-0.341,not run,not run,933899,SRAM clocks -0.835 and -0.743 ns and accumulators +0.533 ns at slow; scan_en held low in func
+bc-6,beam_cluster,repair,0.051,0.0,0.025,not run,not run,956976,placement parasitics; scan_en tree buffered in the flow
+bc-6,beam_cluster,groute,0.025,0.0,-0.010,0,not run,958451,global-route parasitics; antenna repair 236 to 0
+bc-6,beam_cluster,route,-1.142,-13.7,0.007,0,0,958517,sign-off extraction: 56 setup endpoints miss in u_engine; 37 slew and 11 capacitance pins over at SRAM pins; 8 clock nets with 16 loads; DRC 0; LVS clean
