@@ -10,12 +10,10 @@ top's timing and layout are built from them and a flat check of the chip needs t
 Status
 ------
 
-Neither level is routed yet, so no view has been written from a final database. We ran the
-stream, the timing models and abstracts, the netlists and the constraint copies on the placed
-databases of both levels. There the models come out with ideal clocks and wires estimated from
-placement, and no SPEF is extracted, so the view targets stop with an error. The cluster also
-has its clock tree database, on which the propagated-clock model and the latency script were
-run. The latency figures for the chip wait for the routed databases.
+The cluster is routed (run bc-7) and its views come from that final database. The top is
+not yet routed with the routed cluster's views, so its own views, its latency figures and the
+latency through the hierarchy are not measured. Neither level is signed off (the README gives
+the open items).
 
 Views
 -----
@@ -217,8 +215,8 @@ placement. The script fails on a database without a clock tree
      - not measured yet
    * - ``beam_cluster``
      - ``clk_core``
-     - not measured yet (1.968 at the clock tree stage, estimate)
-     - not measured yet (0.984 at the clock tree stage, estimate)
+     - 1.974 (sign-off's mean arrival, run bc-7)
+     - 0.826 (sign-off's mean arrival, run bc-7)
 
 The top's tree balances its own registers to the clusters' registers, so the top's mean
 ``clk_core`` latency also stands for the cluster registers behind it. The limits and the 4.3 ns

@@ -691,3 +691,38 @@ input is missing or its tool does not run.
      - 5 um where a line is wider than 5 um and the run is over 50 um
    * - current density in the grid
      - within the LEF's DC limits
+
+Outline at RTL freeze
+---------------------
+
+The first routed cluster (run bc-7) ended at 65.4% utilisation, because the floorplan sized
+the core at 56% of the synthesised area and scan, the clock tree and repair added 19% to the
+cells. The top's cells grew by 29% to global route (run top-7). Sized for 56% after that
+growth, with the same rule for the top's 1.6:1 aspect, the outline becomes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - now (bc-7, top-7)
+     - at 56% after growth
+   * - cluster die (um)
+     - 877.92 x 1,973.16
+     - 947.52 x 2,131.92
+   * - cluster core (um)
+     - 869.28 x 1,958.04
+     - 938.88 x 2,116.80
+   * - top band height above the clusters (um)
+     - 298.6
+     - 275.9
+   * - top die (um)
+     - 3,591.84 x 2,294.46
+     - 3,870.24 x 2,430.54
+   * - top die area (mm2)
+     - 8.24
+     - 9.41
+
+The figures take the cluster's routed cell area (968,833 um2, sign-off's figure for bc-7)
+and the top's cell area at global route (310,725 um2, a flow estimate), each with its SRAMs.
+The top band of top-7 is already sized for 56% after growth. Band heights are from the
+clusters' north edge to the core's, halos included. The next floorplan applies the cluster's growth the same way.

@@ -45,8 +45,11 @@ foreach {layers adjustment} [dict get $routing_adjustments $level] {
     set_global_routing_layer_adjustment $layers $adjustment
 }
 set_routing_layers -signal $min_layer-$max_layer -clock Metal3-$max_layer
-global_route -congestion_iterations 50 -congestion_report_file $out/eco.congestion.rpt
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+set congestion_options [dict create beam_cluster {-congestion_iterations 50} \
+    cpt_top {-congestion_iterations 5 -allow_congestion}]
+global_route {*}[dict get $congestion_options $level] -congestion_report_file $out/eco.congestion.rpt
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20 \
+    {*}[dict get {beam_cluster {} cpt_top {-allow_congestion}} $level]
 check_placement -verbose
 global_connect
 detailed_route -output_drc $out/eco.drc.rpt -droute_end_iter 64 -verbose 1

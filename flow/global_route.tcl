@@ -19,14 +19,16 @@ set_routing_layers -signal $min_layer-$max_layer -clock Metal3-$max_layer
 
 # GLOBAL ROUTE
 # The top's band still overflowed at the west end of the second table after 50 rounds, and
-# the rounds past 45 ran for half an hour, so the top stops at 30 and leaves what is left to
-# detailed routing
+# further rounds ran for over half an hour without converging, so the top stops after 5 and
+# leaves what is left to detailed routing
 set congestion_options [dict create beam_cluster {-congestion_iterations 50} \
-    cpt_top {-congestion_iterations 30 -allow_congestion}]
+    cpt_top {-congestion_iterations 5 -allow_congestion}]
 global_route {*}[dict get $congestion_options $level] -congestion_report_file $out/groute.congestion.rpt -verbose
 
 # ANTENNA REPAIR
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+# The top's diodes are placed against the congestion that global routing left
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20 \
+    {*}[dict get {beam_cluster {} cpt_top {-allow_congestion}} $level]
 check_placement -verbose
 global_connect
 

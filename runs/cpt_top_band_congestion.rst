@@ -50,6 +50,7 @@ Changes for top-7:
      - x = 2,100 to 2,400 um, the west end of the second table
 
 With 50 passes the router of top-7 reached pass 47 and then ran for over half an hour
-without finishing, so the top now stops after 30 passes and leaves what overflow remains to
-detailed routing. The neck at the west end of the second table is where the next floorplan
+without finishing, and with 30 passes it began new rounds of 30 again for another half
+hour. The top now stops after 5 passes and leaves what overflow remains to detailed
+routing. The neck at the west end of the second table is where the next floorplan
 change must go.

@@ -24,3 +24,10 @@ bc-6,beam_cluster,skew,-0.586,-37.0,-0.341,not run,not run,933899,SRAM clocks -0
 bc-6,beam_cluster,repair,0.051,0.0,0.025,not run,not run,956976,placement parasitics; scan_en tree buffered in the flow
 bc-6,beam_cluster,groute,0.025,0.0,-0.010,0,not run,958451,global-route parasitics; antenna repair 236 to 0
 bc-6,beam_cluster,route,-1.142,-13.7,0.007,0,0,958517,sign-off extraction: 56 setup endpoints miss in u_engine; 37 slew and 11 capacitance pins over at SRAM pins; 8 clock nets with 16 loads; DRC 0; LVS clean
+bc-6-eco,beam_cluster,eco,-1.395,-58.5,0.032,0,0,,sign-off extraction after the ECO's full reroute: setup worse, fanout met (runs/beam_cluster_routed_timing.rst)
+bc-7,beam_cluster,repair,0.109,0.0,0.026,not run,not run,963038,flow slew limit 1 ns and repair margins; clock fanout split at the tree stage
+bc-7,beam_cluster,route,-0.666,-21.6,0.005,0,0,,sign-off extraction on the routed database before the ECO: 63 endpoints miss; 44 slew pins over in u_engine
+bc-7,beam_cluster,eco,-0.968,-36.8,0.034,0,0,968833,sign-off whole run: DRC 0; LVS, antenna, IR 0.035%, gatesim, equivalence, crossings pass; 28 slew pins and 35 unbuffered ports open; utilisation 65.4%
+top-6,cpt_top,groute,,,,27675,not run,,five passes with -allow_congestion; both knot tables in the west half (runs/cpt_top_band_congestion.rst)
+top-7,cpt_top,repair,-0.309,-0.430,0.019,not run,not run,310056,second table moved east; band sized for 56% after growth; die 3591.84 x 2294.46 um
+top-7,cpt_top,groute,-0.328,-0.482,0.030,2654,not run,310725,five passes then stopped with overflow left to detailed routing

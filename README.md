@@ -9,82 +9,91 @@ top level (`cpt_top`) holds the sample FIFO, the configuration-packet decoder, t
 interpolator with its two knot tables, the measurement packer with its two-port FIFO to the host
 clock, and the timebase port. There are 11 SRAMs: two in each cluster and three at the top.
 
-![cpt_top after placement](runs/cpt_top_place.png)
+![beam_cluster after routing](runs/beam_cluster_final.png)
 
-The design is not signed off. Both levels are synthesised and placed at full size; clock trees,
-routing, GDS and the skew schedule come next. Every open sign-off item is listed with its reason
-in `signoff/pending`.
+The design is not signed off. Both levels go through scan, clock trees, the skew schedule,
+routing, an ECO round and GDS, and `signoff run` has been run on each. Every miss is listed with
+its figure and cause in `signoff/pending`. The RTL is frozen at commit `d7930f6`.
 
 ## Targets and results
 
-Figures are from the runs named, at commit `4223b62` (placement runs bc-5 and top-5 ran on the same RTL and flow at `764e043`). Placement timing is at the slow corner
-(1.08 V, 125 C) with ideal clocks, 5% derate and 220 ps setup uncertainty.
+Cluster figures are from sign-off on run bc-7 (commit `ee063b1` flow, RTL frozen at `d7930f6`),
+with extracted parasitics, 5% derate and 220 ps setup uncertainty, unless a row names another
+source. The own checks ran on the same layout. Top figures are from the flow's own reports
+(placement parasitics) because the top has not reached a routed database with the final
+cluster views.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| clock | 137.5 MHz (7.2727 ns) | constrained at 7.2727 ns | constraints/ |
-| cluster setup WNS at placement | no worse than -0.36 ns | +0.017 ns, TNS 0 | bc-5 |
-| top setup WNS at placement | no worse than -0.36 ns | +0.030 ns, TNS 0 (cross-boundary paths included) | top-5 |
-| throughput (`bench_cycles_per_sample`) | 4.0 cycles or less | 4.00 | signoff bench, `saturate` run |
-| bench runs on RTL | all pass | 10 of 10 | signoff bench |
-| mutants, top | 26 of 30 and 14 of 20 | 26 of 30 and 20 of 20 | signoff mutants |
-| mutants, cluster | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20 | signoff mutants |
-| coverage, lines and branches | 90% each | 99.5% and 99.3% at the top, 99.8% and 99.6% in the cluster | signoff coverage |
-| cluster cells (synthesised, buffers aside) | 34,000 planned, 51,000 allowed | 44,519 | bc-5 |
-| top cells of its own | 24,000 planned | 13,917 | top-5 |
-| utilisation, cluster | 56% | 55.9% at floorplan | bc-5 |
-| utilisation, top band | 56% | 55.2% at floorplan, 58.5% placed | top-5 |
-| die, cluster | from 56% | 877.9 x 1,973.2 um | bc-5 |
-| die, top | about 1.6:1 | 3,591.8 x 2,260.4 um (1.59:1) | top-5 |
-| plain channels between clusters | 20 um or less | 20 um | top-5 |
-| insertion delay, skew, scheduled offsets | 2.7 / 5.1 ns, 0.6 ns, 1.0 ns | not built yet | |
-| hold buffers | under 8% of cell area per level | not built yet | |
-| static IR drop | 1.5% per level | not measured yet | |
-| setup and hold after routing, all modes and corners | no violation | not routed yet | |
+| target | limit | beam_cluster | cpt_top | source |
+|---|---|---|---|---|
+| setup, all modes and corners | no violation | -0.968 ns at slow (168 endpoints); met at fast | -0.328 ns at global route (flow estimate) | signoff slack, bc-7; top-7 |
+| hold, all modes and corners | no violation | +0.034 ns (fast) | +0.030 ns at global route (flow estimate) | signoff slack, bc-7; top-7 |
+| slew, capacitance, fanout | Liberty and kit limits | 28 slew pins, 1 capacitance pin over; fanout met | not routed | signoff electrical |
+| clk_core insertion delay | 2.7 ns in a partition, 5.1 ns through the hierarchy | 2.123 ns at slow | not routed | own check, bc-7 |
+| skew apart from scheduled offsets | 0.6 ns per domain | 0.583 ns at slow, 0.297 ns at fast | not routed | own check, bc-7 |
+| scheduled offsets | each within 100 ps of intent, at most 1.0 ns | SRAMs -0.61 and -0.57 ns against -0.80 (miss); accumulators +0.43 against +0.50 | within 100 ps at placement | own check, bc-7; skew stage, top-7 |
+| hold buffers | under 8% of cell area | 1.45% | not routed | own check, bc-7 |
+| utilisation | 56% | 65.4% routed (miss) | band sized for 56% after growth | own check, bc-7 |
+| plain channels between clusters | 20 um or less | | 20.0 um | own check (placed top) |
+| static IR drop | 1.5% | 0.035% | not routed | signoff ir |
+| grid current density | technology LEF DC limits | worst Metal1 rail 14% of its limit | not routed | own check, bc-7 |
+| DRC, LVS, antennas | clean | clean | not routed | signoff, bc-7 |
+| scan shift through every chain | no mismatch | 4 chains, pass | not routed | own check, bc-7 |
+| power (workload) | recorded | 48.4 mW | | signoff power, bc-7 |
+| throughput (`bench_cycles_per_sample`) | 4.0 cycles or less | | 4.00 | signoff bench |
+| mutants | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20 | 26 of 30 and 20 of 20 | signoff mutants |
+| coverage, lines and branches | 90% each | 99.8% and 99.6% | 99.5% and 99.3% | signoff coverage (in CI) |
+| cells | 34,000 planned per cluster, 51,000 allowed | 44,482 logic cells, 57,527 placed | 13,917 of its own at synthesis | signoff size, bc-7 |
+| die | from 56% | 877.9 x 1,973.2 um | 3,591.8 x 2,294.5 um | floorplan, bc-7 and top-7 |
 
-The cluster is about 2.6 times the 17,000 cells of the first estimate at two lanes. One lane
-would come nearer that count but would track only 16 beams; *Pennywort-CPT plan*, Correlator
-lanes, gives the figures.
+The cluster is about 2.6 times the 17,000 cells of the first estimate at two lanes; *Pennywort-CPT
+plan*, Correlator lanes, gives the figures.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
-| `doc/` | *Pennywort-CPT plan*, *Pennywort-CPT interface* (the specification) and *Pennywort-CPT design review* |
+| `doc/` | *Pennywort-CPT plan*, *Pennywort-CPT interface* (the specification), *Pennywort-CPT design review* and *Pennywort-CPT integration notes* |
 | `rtl/` | SystemVerilog, one module per file; SRAMs, clock gates and clock muxes behind wrappers |
 | `model/` | bit-exact Python reference model (`python3 -m model.cpt_model --selftest`) |
 | `tb/`, `tests/cases/` | self-checking top-level bench and its model-generated cases (`python3 tests/cases/gen_cases.py`) |
-| `constraints/` | SDC per level and mode (`func`, `shift`) |
+| `constraints/` | SDC per level and mode (`func`, `shift`) and the skew schedule of each level (`LEVEL.skew`) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, each writing a checkpoint under `build/` |
-| `checks/` | the project's own checks: floorplan and scan targets, four-state reset run |
+| `checks/` | the project's own checks: floorplan and scan targets, four-state reset run, scan shift, clock and timing targets, geometry and grid current |
 | `signoff/` | sign-off configuration per level, the locked limits and the pending list |
 | `runs/` | run table (`runs.csv`), run records and layout pictures |
 
 ## Use
 
 Required tools: the `signoff` command (the project's sign-off), OpenROAD, Yosys with `read_slang`,
-Verilator, Icarus Verilog, KLayout, Python 3 and GNU make, with the IHP SG13G2 kit in `$PDK_ROOT`.
+Verilator, Icarus Verilog, KLayout with its Python module, Python 3 and GNU make, with the IHP
+SG13G2 kit in `$PDK_ROOT` and OpenROAD-flow-scripts in `$FLOW_HOME` (its IHP extraction rules and
+layer map are read, not copied).
 
 | command | what it does |
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants at both levels, the cluster through global placement with the flow checks, the floorplan check and its failing case, sign-off's early checks at both levels, and the four-state run with its failing case |
-| `make place` | both levels through detailed placement (`make place-beam_cluster`, `make place-cpt_top`) |
-| `make synth-LEVEL`, `floorplan-LEVEL`, `gplace-LEVEL`, ... | one stage; a stage reruns when the content of its inputs changes |
-| `signoff run signoff/cpt_top.toml --only bench` | the bench on RTL |
+| `make` | both levels to GDS and the hand-off views in `build/LEVEL/views/` |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then the own checks (`own-checks-timing`, `own-checks-geometry`, `scan-shift`, `four-state` and their failing cases); it fails at the end if any step failed |
+| `make STAGE-LEVEL` | one stage: synth, floorplan, scan, pdn, tap, gplace, place, cts, skew, repair, groute, route, eco; a stage reruns when the content of its inputs changes |
 
 `build/` holds every generated file; it can be a link to a cache folder.
 
 ## Open items
 
-- Clock trees, the skew schedule, routing, GDS and every layout and timing sign-off item are not
-  built yet (`signoff/pending`).
-- Hold is not repaired at placement; the worst placed hold slack (-0.57 ns) is at SRAM inputs,
-  which the planned early SRAM clocks address.
-- The top grid joins the clusters' TopMetal1 pins through TopMetal1 strap pairs in the three
-  channels as well as in the band (`runs/cpt_top_grid_join.rst`); the plan named the band only.
-- Four mutants survive at the top and two in the cluster. Each was examined: the top's four and
-  the cluster's two change no port value in any stimulus tried, and most are registers that are
-  cleared by clocking during the 250 ns reset. They are listed in `runs/mutants.rst`. The bars are met
-  at both levels, the top's exactly (26 of 30).
-- The bench takes about 33 s of simulation, 17 s of it in the `overflow` run, which needs 95,700
-  samples to reach a rail.
+Each is in `signoff/pending` with its figure.
+
+- The top has not been routed with the routed cluster's views. Its first global route
+  overflowed under the knot tables (`runs/cpt_top_band_congestion.rst`); the second table now
+  stands in the north-east and the band is sized for 56% after growth, and the top's detailed
+  route was still running when this state was recorded. No whole sign-off run exists at the top,
+  so flat timing and the top's own checks have not run.
+- Cluster setup misses by 0.968 ns at slow in the loop engine. The ECO round made the worst path
+  worse (-0.666 to -0.968 ns) because it reroutes every net; it also removed the port buffers
+  (`runs/beam_cluster_routed_timing.rst`).
+- The SRAM clock offsets land 0.19 to 0.23 ns short of their -0.80 ns intent on the routed
+  cluster, because the skew stage measures with placement estimates.
+- Utilisation is 65.4% in the routed cluster against the 56% target. The outline for 56% after
+  growth is given in the plan's floorplan section.
+- The measurement FIFO's clk_host pin is not on the skew schedule.
+- The SRAM inputs of the loop-state SRAM see slews up to 1.0 ns against 0.595 ns.
+- `signoff` is not signed off at either level.
