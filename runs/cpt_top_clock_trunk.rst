@@ -43,9 +43,9 @@ Cluster latency
 ---------------
 
 The top's registers are balanced to the clusters' registers, so the stage needs the
-cluster's own mean latency. It measures it on the newest cluster database with a tree
-(``cts``, ``skew``, ``repair``, ``groute`` or ``final``, by file time) in a second
-OpenROAD session with both corners. The cluster SDC is read without driving cells, as it
+cluster's own mean latency. It measures it on the cluster's routed database with the
+extracted parasitics of its views, in a second OpenROAD session with both corners. (The
+trials below ran on earlier cluster databases with placement estimates.) The cluster SDC is read without driving cells, as it
 is for the timing views, because the tap buffer's delay is already part of the latency at
 the pin. With the SDC's buf_4 on ``clk_core`` the same database read 0.20 ns higher (1.968
 against 1.764 ns).
