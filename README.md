@@ -32,8 +32,9 @@ cluster views.
 | skew apart from scheduled offsets | 0.6 ns per domain | 0.583 ns at slow, 0.297 ns at fast | not routed | own check, bc-7 |
 | scheduled offsets | each within 100 ps of intent, at most 1.0 ns | SRAMs -0.61 and -0.57 ns against -0.80 (miss); accumulators +0.43 against +0.50 | within 100 ps at placement | own check, bc-7; skew stage, top-7 |
 | hold buffers | under 8% of cell area | 1.45% | not routed | own check, bc-7 |
-| utilisation | 56% | 65.4% routed (miss) | band sized for 56% after growth | own check, bc-7 |
-| plain channels between clusters | 20 um or less | | 20.0 um | own check (placed top) |
+| utilisation | 56% | 65.4% routed (miss) | 55.6% of the band at global route | own check, bc-7 and top-7 |
+| plain channels between clusters | 20 um or less | | 20.0 um | own check, top-7 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no TopMetal2 | pass (grid only; no routing on TopMetal2) | own check, bc-7 and top-7 |
 | static IR drop | 1.5% | 0.035% | not routed | signoff ir |
 | grid current density | technology LEF DC limits | worst Metal1 rail 14% of its limit | not routed | own check, bc-7 |
 | DRC, LVS, antennas | clean | clean | not routed | signoff, bc-7 |
