@@ -56,7 +56,7 @@ KEY_place_$(1) := $$(call key,$$(KEY_global_place_$(1)),flow/place.tcl flow/rc.t
 KEY_cts_$(1) := $$(call key,$$(KEY_place_$(1)),$$(CTS_SCRIPT_$(1)) flow/rc.tcl flow/report.tcl $$(SDC_$(1)) $(COMMON))
 KEY_skew_$(1) := $$(call key,$$(KEY_cts_$(1)),flow/skew.tcl constraints/$(1).skew flow/rc.tcl flow/report.tcl $$(SDC_$(1)) $(COMMON))
 KEY_repair_$(1) := $$(call key,$$(KEY_skew_$(1)),flow/repair.tcl flow/flow_limits.tcl flow/corners.tcl flow/rc.tcl flow/report.tcl $$(SDC_$(1)) $(COMMON))
-KEY_groute_$(1) := $$(call key,$$(KEY_repair_$(1)),flow/global_route.tcl flow/flow_limits.tcl flow/corners.tcl flow/rc.tcl flow/report.tcl $$(SDC_$(1)) $(COMMON))
+KEY_groute_$(1) := $$(call key,$$(KEY_repair_$(1)),flow/global_route.tcl $$(wildcard flow/$(1)_pre_groute.tcl) flow/flow_limits.tcl flow/corners.tcl flow/rc.tcl flow/report.tcl $$(SDC_$(1)) $(COMMON))
 KEY_route_$(1) := $$(call key,$$(KEY_groute_$(1)),flow/detail_route.tcl flow/flow_limits.tcl flow/corners.tcl flow/rc.tcl $$(SDC_$(1)) $(COMMON))
 KEY_eco_$(1) := $$(call key,$$(KEY_route_$(1)),flow/eco.tcl flow/flow_limits.tcl flow/corners.tcl flow/rc.tcl $$(SDC_$(1)) $(COMMON))
 

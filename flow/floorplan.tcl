@@ -80,7 +80,12 @@ if {$level eq "beam_cluster"} {
     set core_width [expr {4 * $cluster_width + 3 * $channel}]
     set core_width [expr {ceil($core_width / $site_width) * $site_width}]
     set band_height [expr {$core_area / $core_width}]
-    set core_height [expr {ceil(($cluster_height + $band_height) / $row_height) * $row_height}]
+    # Under the second table and the FIFO the band keeps 150 um for logic, and that strip
+    # carries the east half's traffic lengthwise. At global route of top-8 its horizontal
+    # overflow reached 81 tracks in one gcell column (3.3 rows of gcells) and detailed
+    # routing stalled near 300 markers, so the band is 40 um taller than its area needs.
+    set band_routing_allowance 40.0
+    set core_height [expr {ceil(($cluster_height + $band_height + $band_routing_allowance) / $row_height) * $row_height}]
 }
 # Rows start on the site grid counted from the die origin, so the margins are whole sites and rows
 set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]

@@ -5,6 +5,13 @@ read_sdc $::env(SDC_FUNC)
 source $::env(FLOW_DIR)/flow_limits.tcl
 source $::env(FLOW_DIR)/rc.tcl
 
+# LEVEL HOOK
+# A level may place cells before global routing: the top puts diodes at the cluster pins.
+set hook $::env(FLOW_DIR)/${level}_pre_groute.tcl
+if {[file exists $hook]} {
+    source $hook
+}
+
 # LAYER ADJUSTMENTS
 # Metal2 holds the cells' pin access and crowds first, so it and Metal3 are derated hard.
 # The top's band carries the cluster buses lengthwise in 265 um of height, and its

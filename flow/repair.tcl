@@ -18,6 +18,32 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.3 -skip_last_gasp
 
+# REPAIR CHAINS
+# At the top, this repair strung 37 rebuffer cells in a row on one interpolator path
+# (u_dyn_interp/target_epoch, run top-8), which then set the worst slack at global route.
+# There such chains are removed and the paths repaired again by sizing alone, as at
+# placement. The cluster's routed run bc-7 was built without this step; it joins the
+# cluster's next rebuild.
+set remove_chains [dict create beam_cluster 0 cpt_top 1]
+if {[dict get $remove_chains $level]} {
+    set chained {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match *rebuffer* [$inst getName]]} continue
+        set input [[$inst findITerm A] getNet]
+        foreach iterm [$input getITerms] {
+            if {[$iterm isOutputSignal] && [string match *rebuffer* [[$iterm getInst] getName]]} {
+                lappend chained [get_cells [$inst getName]]
+            }
+        }
+    }
+    puts "[llength $chained] chained repair buffers"
+    if {[llength $chained]} {
+        remove_buffers {*}$chained
+        estimate_parasitics -placement
+        repair_timing -setup -setup_margin 0.3 -skip_last_gasp -skip_buffering
+    }
+}
+
 # HOLD REPAIR
 # Offsets from the skew schedule have already moved the SRAM inputs, so only the rest
 # is left to buffers. At the top, hold buffers that were allowed to cost setup went onto

@@ -31,3 +31,8 @@ bc-7,beam_cluster,eco,-0.968,-36.8,0.034,0,0,968833,sign-off whole run: DRC 0; L
 top-6,cpt_top,groute,,,,27675,not run,,five passes with -allow_congestion; both knot tables in the west half (runs/cpt_top_band_congestion.rst)
 top-7,cpt_top,repair,-0.309,-0.430,0.019,not run,not run,310056,second table moved east; band sized for 56% after growth; die 3591.84 x 2294.46 um
 top-7,cpt_top,groute,-0.328,-0.482,0.030,2654,not run,310725,five passes then stopped with overflow left to detailed routing
+top-8,cpt_top,repair,-0.415,-0.850,0.020,not run,not run,307650,on bc-7's cluster views; worst path a row of 37 rebuffer cells in u_dyn_interp
+top-8,cpt_top,groute,-0.453,-0.968,0.030,2282,not run,310252,432 diodes at the cluster pins before global route; overflow peaks at 81 tracks a gcell column at x 2300 um
+top-8,cpt_top,route,,,,,,,detailed route stopped at iteration 14 with 302 markers and 9 to 12 minutes an iteration (runs/cpt_top_route.rst)
+bc-7-inc,beam_cluster,eco,,,,,465479,,trial: incremental ECO; DRT-1010 on SRAM-pin nets, then every net routed again over the old wires (runs/beam_cluster_eco_trials.rst)
+bc-7-s06,beam_cluster,groute,-0.429,-0.904,0.024,,not run,987242,trial: flow slew limit 0.6 ns; 3104 repair buffers; stopped in detailed route (runs/beam_cluster_eco_trials.rst)
