@@ -53,8 +53,12 @@ repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20 \
 check_placement -verbose
 global_connect
 detailed_route -output_drc $out/eco.drc.rpt -droute_end_iter 64 -verbose 1
+# At the top the guides come from a global route that ended with congestion, and a diode
+# repair without -allow_congestion marks them congested, which stops detailed routing
+# (DRT-0352, run top-9).
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10 \
+        {*}[dict get {beam_cluster {} cpt_top {-allow_congestion}} $level]
     global_connect
     detailed_route -output_drc $out/eco.drc.rpt -droute_end_iter 64 -verbose 1
 }
