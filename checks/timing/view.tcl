@@ -59,6 +59,17 @@ proc read_parasitics {} {
             abort "$file has no *DIVIDER line"
         }
         set divider [lindex $line 1]
+        if {$divider ne "/"} {
+            # Names with '/' inside are escaped in a copy (checks/timing/spef_divider.py)
+            set copy $::out_dir/[lindex [file split $file] end-2]_[file tail $file]
+            if {![file exists $copy] || [file mtime $copy] < [file mtime $file]} {
+                if {[catch {exec python3 checks/timing/spef_divider.py $file $copy} message]} {
+                    abort "cannot convert $file: $message"
+                }
+            }
+            set file $copy
+            set divider /
+        }
         sta::set_path_divider $divider
         if {$path eq ""} {
             set failed [catch {read_spef $file} message]
@@ -69,6 +80,37 @@ proc read_parasitics {} {
         if {$failed} {
             abort "cannot read $file: $message"
         }
+    }
+    if {[llength $::spef_files]} {
+        check_annotation
+    }
+}
+
+# ANNOTATION
+# A SPEF whose names miss the netlist's is read with warnings only, and the nets it misses
+# are then timed without wires. Read from its database, the routed cluster of run bc-7
+# leaves 1,166 drivers without parasitics (nets with no wire) and none partly; read from
+# its netlist, 53,152 and 3,914. In the flat top a net that enters a cluster takes its two
+# halves from two SPEFs and reads as partly annotated, so up to one such driver per cluster
+# pin is allowed there (411 of 444 pins, run top-9). More partly annotated drivers, or
+# unannotated drivers over 5% of the nets, fail the check.
+proc check_annotation {} {
+    set report ""
+    sta::with_output_to_variable report { report_parasitic_annotation }
+    if {![regexp {Found (\d+) unannotated drivers} $report -> unannotated] ||
+        ![regexp {Found (\d+) partially unannotated drivers} $report -> partial]} {
+        abort "cannot read the parasitic annotation report: $report"
+    }
+    set nets [llength [get_nets -hierarchical *]]
+    set boundary 0
+    foreach instance $::clusters {
+        if {$::level eq "cpt_top"} {
+            incr boundary [llength [get_pins -quiet $instance/*]]
+        }
+    }
+    puts "parasitics: $unannotated of $nets nets' drivers unannotated, $partial partly ($boundary cluster pins)"
+    if {$partial > $boundary || $unannotated > 0.05 * $nets} {
+        abort "the SPEF misses the netlist: $unannotated drivers unannotated and $partial partly, of $nets nets"
     }
 }
 
