@@ -36,3 +36,7 @@ top-8,cpt_top,groute,-0.453,-0.968,0.030,2282,not run,310252,432 diodes at the c
 top-8,cpt_top,route,,,,,,,detailed route stopped at iteration 14 with 302 markers and 9 to 12 minutes an iteration (runs/cpt_top_route.rst)
 bc-7-inc,beam_cluster,eco,,,,,465479,,trial: incremental ECO; DRT-1010 on SRAM-pin nets, then every net routed again over the old wires (runs/beam_cluster_eco_trials.rst)
 bc-7-s06,beam_cluster,groute,-0.429,-0.904,0.024,,not run,987242,trial: flow slew limit 0.6 ns; 3104 repair buffers; stopped in detailed route (runs/beam_cluster_eco_trials.rst)
+top-9,cpt_top,repair,0.309,0.000,0.026,not run,not run,305982,band 40 um taller (die 3591.84 x 2332.26 um); 16 chained rebuffer cells removed; 6 threads
+top-9,cpt_top,groute,0.299,0.000,0.032,343,not run,308546,overflow at the corner of the second table's west end
+top-9,cpt_top,route,-0.549,,-0.071,343,3,,OpenROAD extraction x1.12/x0.88; 3 Metal5 shorts over the second table's south edge; 683 pins over the flow's 1 ns slew limit; 8 threads
+top-9,cpt_top,eco,-0.781,-53.78,-2.101,,6,310710,sign-off whole run: func setup met, hold -0.075 ns; shift setup -0.781 and hold -2.101 ns; DRC 6 at channel straps; LVS, antenna, routing, IR pass; gatesim fails; 12 threads

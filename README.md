@@ -11,40 +11,48 @@ clock, and the timebase port. There are 11 SRAMs: two in each cluster and three 
 
 ![beam_cluster after routing](runs/beam_cluster_final.png)
 
+![cpt_top after routing](runs/cpt_top_final.png)
+
 The design is not signed off. Both levels go through scan, clock trees, the skew schedule,
-routing, an ECO round and GDS, and `signoff run` has been run on each. Every miss is listed with
-its figure and cause in `signoff/pending`. The RTL is frozen at commit `d7930f6`.
+routing, an ECO round and GDS, and `signoff run` has been run in full on each, in both modes
+at every corner. Every miss is listed with its figure and cause in `signoff/pending`. The RTL
+is frozen at commit `d7930f6`.
 
 ## Targets and results
 
-Cluster figures are from sign-off on run bc-7 (commit `ee063b1` flow, RTL frozen at `d7930f6`),
-with extracted parasitics, 5% derate and 220 ps setup uncertainty, unless a row names another
-source. The own checks ran on the same layout. Top figures are from the flow's own reports
-(placement parasitics) because the top has not reached a routed database with the final
-cluster views.
+Cluster figures are from sign-off on run bc-7 (flow of commit `ee063b1`, RTL frozen at
+`d7930f6`). Top figures are from sign-off on run top-9 (flow of commit `d0ef8e1`), which is
+built on bc-7's cluster views. Both use extracted parasitics, 5% derate and 220 ps setup
+uncertainty, unless a row names another source. The own checks ran on the same layouts, with
+sign-off's parasitics (`checks/timing/spef_divider.py` matches their names to the netlists).
 
 | target | limit | beam_cluster | cpt_top | source |
 |---|---|---|---|---|
-| setup, all modes and corners | no violation | -0.968 ns at slow (168 endpoints); met at fast | -0.328 ns at global route (flow estimate) | signoff slack, bc-7; top-7 |
-| hold, all modes and corners | no violation | +0.034 ns (fast) | +0.030 ns at global route (flow estimate) | signoff slack, bc-7; top-7 |
-| slew, capacitance, fanout | Liberty and kit limits | 28 slew pins, 1 capacitance pin over; fanout met | not routed | signoff electrical |
-| clk_core insertion delay | 2.7 ns in a partition, 5.1 ns through the hierarchy | 2.123 ns at slow | not routed | own check, bc-7 |
-| skew apart from scheduled offsets | 0.6 ns per domain | 0.583 ns at slow, 0.297 ns at fast | not routed | own check, bc-7 |
-| scheduled offsets | each within 100 ps of intent, at most 1.0 ns | SRAMs -0.61 and -0.57 ns against -0.80 (miss); accumulators +0.43 against +0.50 | within 100 ps at placement | own check, bc-7; skew stage, top-7 |
-| hold buffers | under 8% of cell area | 1.45% | not routed | own check, bc-7 |
-| utilisation | 56% | 65.4% routed (miss) | 55.6% of the band at global route | own check, bc-7 and top-7 |
-| plain channels between clusters | 20 um or less | | 20.0 um | own check, top-7 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no TopMetal2 | pass (grid only; no routing on TopMetal2) | own check, bc-7 and top-7 |
-| static IR drop | 1.5% | 0.035% | not routed | signoff ir |
-| grid current density | technology LEF DC limits | worst Metal1 rail 14% of its limit | not routed | own check, bc-7 |
-| DRC, LVS, antennas | clean | clean | not routed | signoff, bc-7 |
-| scan shift through every chain | no mismatch | 4 chains, pass | not routed | own check, bc-7 |
-| power (workload) | recorded | 48.4 mW | | signoff power, bc-7 |
+| setup, all modes and corners | no violation | -0.968 ns at slow (168 endpoints); met at fast | func met at every corner; shift -0.781 ns at slow (reset ports) | signoff slack, bc-7 and top-9 |
+| hold, all modes and corners | no violation | +0.034 ns (fast) | func -0.075 ns at fast (1 endpoint); shift -2.101 ns at slow (240 endpoints) | signoff slack, bc-7 and top-9 |
+| flat timing through the hierarchy | no violation | | func setup -1.107 ns at slow (inside u_cluster0), hold -0.109 ns at fast; shift setup -1.017 ns, hold -2.177 ns | own check, top-9 |
+| slew, capacitance, fanout | Liberty and kit limits | 28 slew pins, 1 capacitance pin over; 35 unbuffered ports | 1 capacitance pin over (314 fF); 93 unbuffered ports | signoff electrical |
+| clk_core insertion delay | 2.7 ns in a partition, 5.1 ns through the hierarchy | 2.426 ns at slow | 4.088 ns at slow (mean 3.629, working target 4.3) | own check, bc-7 and top-9 |
+| skew apart from scheduled offsets | 0.6 ns per domain | 0.410 ns at slow, 0.206 ns at fast | clk_host 0.765 ns at slow (miss); clk_core 0.460, clk_adc 0.025 | own check |
+| scheduled offsets | each within 100 ps of intent, at most 1.0 ns | pass: SRAMs -0.820 and -0.778 ns against -0.80; accumulators +0.481 against +0.50 | miss: knot tables -0.610 and -0.643 ns against -0.80 | own check |
+| port skew in shift | 1.2 ns | pass | clk_scan 1.71 ns (miss) | signoff clocks |
+| hold buffers | under 8% of cell area | 1.45% | 0.49% | own check |
+| utilisation | 56% | 65.4% (miss) | 49.4% of the band (miss, 40 um routing allowance) | own check |
+| plain channels between clusters | 20 um or less | | 20.0 um | own check, top-9 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no TopMetal2 | pass | own check |
+| static IR drop | 1.5% | 0.035% | pass | signoff ir |
+| grid current density | technology LEF DC limits | worst Metal1 rail 14% of its limit | worst Metal1 rail 14% of its limit | own check |
+| DRC | clean | clean | 6 markers at two channel strap joins (TM1.b, TV2.a, TV2.b) | signoff drc |
+| LVS, antennas, routing | clean | clean | clean (cluster inputs not judged: the abstract has no antenna values) | signoff |
+| gate-level simulation | bench passes | pass | **fails**: beams 16 to 31 differ from the model | signoff gatesim |
+| crossings | every crossing listed and synchronised | pass | 5 unlisted Gray and toggle bits; reset into the cluster pins not followed | signoff crossings |
+| scan shift through every chain | no mismatch | 4 chains, pass | 20 chains (the clusters' linked in), pass | own check |
+| power (workload) | recorded | 48.4 mW | 209.2 mW with the four clusters | signoff power |
 | throughput (`bench_cycles_per_sample`) | 4.0 cycles or less | | 4.00 | signoff bench |
-| mutants | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20 | 26 of 30 and 20 of 20 | signoff mutants |
+| mutants | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20 | pass | signoff mutants |
 | coverage, lines and branches | 90% each | 99.8% and 99.6% | 99.5% and 99.3% | signoff coverage (in CI) |
-| cells | 34,000 planned per cluster, 51,000 allowed | 44,482 logic cells, 57,527 placed | 13,917 of its own at synthesis | signoff size, bc-7 |
-| die | from 56% | 877.9 x 1,973.2 um | 3,591.8 x 2,294.5 um | floorplan, bc-7 and top-7 |
+| cells | 34,000 planned per cluster, 51,000 allowed | 44,482 logic cells, 57,527 placed | 15,460 of its own at synthesis | signoff size |
+| die | from 56% | 877.9 x 1,973.2 um | 3,591.8 x 2,332.3 um | floorplan, bc-7 and top-9 |
 
 The cluster is about 2.6 times the 17,000 cells of the first estimate at two lanes; *Pennywort-CPT
 plan*, Correlator lanes, gives the figures.
@@ -83,18 +91,25 @@ layer map are read, not copied).
 
 Each is in `signoff/pending` with its figure.
 
-- The top has not been routed with the routed cluster's views. Its first global route
-  overflowed under the knot tables (`runs/cpt_top_band_congestion.rst`); the second table now
-  stands in the north-east and the band is sized for 56% after growth, and the top's detailed
-  route was still running when this state was recorded. No whole sign-off run exists at the top,
-  so flat timing and the top's own checks have not run.
-- Cluster setup misses by 0.968 ns at slow in the loop engine. The ECO round made the worst path
-  worse (-0.666 to -0.968 ns) because it reroutes every net; it also removed the port buffers
-  (`runs/beam_cluster_routed_timing.rst`).
-- The SRAM clock offsets land 0.19 to 0.23 ns short of their -0.80 ns intent on the routed
-  cluster, because the skew stage measures with placement estimates.
-- Utilisation is 65.4% in the routed cluster against the 56% target. The outline for 56% after
-  growth is given in the plan's floorplan section.
-- The measurement FIFO's clk_host pin is not on the skew schedule.
-- The SRAM inputs of the loop-state SRAM see slews up to 1.0 ns against 0.595 ns.
-- `signoff` is not signed off at either level.
+- The top's gate-level simulation fails for the beams that take their knots from the second
+  dynamics table (beams 16 to 31), on the synthesised netlist as on the routed one, while the
+  RTL bench and equivalence pass. The cause is not yet found.
+- Cluster setup misses by 0.968 ns at slow in the loop engine. The ECO's full reroute made the
+  worst path worse at both levels (cluster -0.666 to -0.968 ns; top -0.549 to -1.066 ns by the
+  flow's own extraction) and removed the port buffers. An incremental reroute was tried and
+  failed (`runs/beam_cluster_eco_trials.rst`).
+- Shift mode at the top: hold repair runs in the functional mode only, so the ADC FIFO's
+  pointers meet their synchronisers 2.1 ns early under the one scan clock, and clk_scan's port
+  skew is 1.71 ns.
+- The top's knot-table clock offsets land 0.16 to 0.19 ns short of their -0.80 ns intent, and
+  the FIFO's clk_host pin is not on the schedule.
+- Utilisation is 65.4% in the cluster and 49.4% in the top band against 56%. The band holds a
+  40 um routing allowance (`runs/cpt_top_route.rst`); the outline for 56% is in the plan's
+  floorplan section.
+- Six DRC markers where the top's TopMetal1 channel straps meet TopVia2, five unlisted
+  crossings and the reset check at the cluster pins.
+- Until this state the own timing checks read sign-off's SPEF against the netlists with most
+  wires unannotated, so the earlier records of the cluster's insertion delay (2.123 ns), skew
+  (0.583 ns) and SRAM offsets (-0.61 ns) were wrong. The figures above come from the corrected
+  reading.
+- `signoff` is not signed off at either level; `runs/signoff.csv` holds the cluster's figures.
