@@ -33,6 +33,24 @@ splitnets
 yosys rename -wire t:*DFF*
 opt -purge
 
+# FLATTENING
+# Modules without registers (adders, wipe-off trees, replica tables) are merged into the
+# module that holds the registers around them, so that ABC maps each register-to-register
+# path whole and constants cross the old boundaries. Modules with registers, kit cells or
+# macros are kept, and so are their parents, since the flow, the constraints and the
+# equivalence proofs find instances by hierarchical name (u_history/u_macro,
+# u_bank_gate/u_gate, the synchronisers under gray_sync).
+set kept [list =t:*DFF* %m =t:sg13g2_* %m]
+foreach macro [concat $kit_srams $hard_blocks] {
+    lappend kept =t:$macro %m
+}
+setattr -mod -set keep_hierarchy 1 {*}$kept
+for {set depth 0} {$depth < 8} {incr depth} {   ;# deeper than either level's hierarchy
+    setattr -mod -set keep_hierarchy 1 =A:keep_hierarchy %C %m
+}
+flatten
+opt_clean
+
 # MAPPING
 set dont_use_args {}
 foreach cell $dont_use {
