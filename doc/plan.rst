@@ -564,7 +564,9 @@ The figures below replace the estimates above once the first synthesis has run. 
 then re-derived from them.
 
 Runs: bc-5 (cluster synthesis, floorplan and placement) and top-5 (top synthesis, floorplan and
-placement), recorded in the run table. The cell counts are those of the flow's hierarchical synthesis with
+placement), recorded in the run table. The cell counts and cell areas of both levels are from
+run bc-7-syn1, whose synthesis flattens the register-free modules. The outlines are still
+those of bc-5 and top-5. The cell counts are those of the flow's hierarchical synthesis with
 ABC's buffers left out. A flat synthesis of the same cluster RTL with Yosys's default ABC script
 gives 29,899 cells and 597,000 um2 before scan, so most of the difference to the estimate is in
 how the flow maps the hierarchy, not in the registers.
@@ -580,16 +582,16 @@ how the flow maps the hierarchy, not in the registers.
      - 7,643
    * - cluster cells
      - 21,100
-     - 44,519
+     - 39,431
    * - cluster cell area (scan flops)
      - 595,000 um2
-     - 807,900 um2
+     - 767,500 um2
    * - top cells (own)
      - 12,000
-     - 13,917
+     - 13,793
    * - top cell area
      - 252,000 um2
-     - 239,100 um2
+     - 237,700 um2
    * - cluster outline (die)
      - 780 x 1,690 um
      - 877.9 x 1,973.2 um
@@ -691,6 +693,27 @@ input is missing or its tool does not run.
      - 5 um where a line is wider than 5 um and the run is over 50 um
    * - current density in the grid
      - within the LEF's DC limits
+
+Clock gates in reset
+~~~~~~~~~~~~~~~~~~~~
+
+The gate-level runs start every variable at random or at all ones, while the RTL bench starts
+at zero. A flop written as ``always_ff @(posedge gclk or negedge rst_n)`` acts only on an edge in
+simulation. When a reset synchroniser powers up low, its output never falls, and a flop behind a
+clock gate that is shut during reset keeps its power-up value. In silicon, and in the netlist
+simulation, the reset is a level and clears it. We therefore hold every clock gate open while its
+domain's reset is asserted (``| ~rst_n`` in the gate's enable), so that those flops take their
+reset on the clock edges of the reset period.
+
+Equivalence cannot catch a gate that breaks this rule. It proves each register's next state,
+clock and reset from matching start states, the power-up state is outside it, and at the top the
+clusters are black boxes with their own proof. The RTL and both netlists describe the same
+level-sensitive reset, so every proof passes, and only the RTL's simulation differs. The RTL
+bench from its zero start does not show it either. We check the rule directly on the RTL of both
+levels (``make gate-reset``, about 20 s): with every reset synchroniser's output tied low, the
+GATE pin of each kit clock gate must reduce to a constant 1. ``make gate-reset-fails`` takes the
+term out of the cluster's dump gates and expects the check to name those 32 gates. Since all
+resets are tied low together, a gate opened by another domain's reset would still pass.
 
 Outline at RTL freeze
 ---------------------

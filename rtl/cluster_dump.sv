@@ -45,9 +45,11 @@ module cluster_dump #(
         logic [5:0]   beam_code;
         logic         beam_overflow;
 
+        // Open in reset, so that the flops behind it are cleared even when the
+        // synchronised reset powers up low and never falls.
         cpt_clock_gate u_dump_gate (
             .clk       (clk),
-            .enable    (closing & slot[b % 4]),
+            .enable    ((closing & slot[b % 4]) | ~rst_n),
             .scan_en   (scan_en),
             .gclk      (dump_clk)
         );

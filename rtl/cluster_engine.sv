@@ -282,9 +282,11 @@ module cluster_engine (
     // DATAPATH CLOCK
     logic gclk;
 
+    // Open in reset, so that the flops behind it are cleared even when the
+    // synchronised reset powers up low and never falls.
     cpt_clock_gate u_clock_gate (
         .clk     (clk),
-        .enable  (busy),
+        .enable  (busy | ~rst_n),
         .scan_en (scan_en),
         .gclk    (gclk)
     );

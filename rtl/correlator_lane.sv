@@ -145,9 +145,11 @@ module correlator_lane (
         logic [5:0][29:0] stored;
         logic             stored_overflow;
 
+        // Open in reset, so that the flops behind it are cleared even when the
+        // synchronised reset powers up low and never falls.
         cpt_clock_gate u_bank_gate (
             .clk       (clk),
-            .enable    (slot[k]),
+            .enable    (slot[k] | ~rst_n),
             .scan_en   (scan_en),
             .gclk      (bank_clk)
         );

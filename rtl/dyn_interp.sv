@@ -104,9 +104,11 @@ module dyn_interp (
     assign datapath_enable = (phase != PHASE_IDLE) | fetch_issue0 | fetch_issue1 | fetch_capture0 | fetch_capture1
                              | fetch_step;
 
+    // Open in reset, so that the flops behind it are cleared even when the
+    // synchronised reset powers up low and never falls.
     cpt_clock_gate u_clock_gate (
         .clk     (clk),
-        .enable  (datapath_enable),
+        .enable  (datapath_enable | ~rst_n),
         .scan_en (scan_en),
         .gclk    (datapath_clk)
     );

@@ -57,9 +57,11 @@ module nco_ring (
     logic        split_clk;
 
     // CLOCK GATES
+    // Every gate here is open in reset, so that the flops behind it are cleared even when the
+    // synchronised reset powers up low and never falls.
     cpt_clock_gate u_ring_gate (
         .clk       (clk),
-        .enable    (step),
+        .enable    (step | ~rst_n),
         .scan_en   (scan_en),
         .gclk      (ring_clk)
     );
@@ -67,7 +69,7 @@ module nco_ring (
     // The last beam of a group completes in slot 3, in place unless a new group steps the ring
     cpt_clock_gate u_split_gate (
         .clk       (clk),
-        .enable    (step | slot[3]),
+        .enable    (step | slot[3] | ~rst_n),
         .scan_en   (scan_en),
         .gclk      (split_clk)
     );
@@ -85,7 +87,7 @@ module nco_ring (
 
         cpt_clock_gate u_stage_gate (
             .clk       (clk),
-            .enable    (stage_write[b]),
+            .enable    (stage_write[b] | ~rst_n),
             .scan_en   (scan_en),
             .gclk      (stage_clk)
         );
