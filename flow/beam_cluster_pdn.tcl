@@ -31,6 +31,18 @@ foreach box [list $history $loopstate] {
 }
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
+# METAL5 STRAPS
+# East-west straps tie the TopMetal1 straps together and join nothing below them, since
+# channel repair fails between Metal1 rails and parallel Metal5 straps (PDN-0179). Each
+# strap lies midway between two rails, clear of the rails' via stacks, and a pair every
+# 20 rows takes about 5% of the Metal5 tracks. pdngen ends them at the last logic strap
+# before each SRAM halo, which keeps them off the SRAMs and their pins.
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+set metal5_width 1.2
+add_pdn_stripe -grid core -layer Metal5 -width $metal5_width -spacing [expr {$row_height - $metal5_width}] \
+    -pitch [expr {20 * $row_height}] -offset [expr {10.5 * $row_height}]
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
+
 define_pdn_grid -name sram -macro -cells $sram_macros -grid_over_boundary
 add_pdn_connect -grid sram -layers {Metal4 TopMetal1}
 

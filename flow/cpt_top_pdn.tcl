@@ -55,11 +55,13 @@ pdngen -failed_via_report $out/pdn_failed_vias.rpt
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 set strap_layer [$tech findLayer TopMetal1]
+set strap_width [expr {4 * $dbu}]
+set strap_space [$strap_layer getSpacing]
 set supply_cut {}
 foreach via [$block getVias] {
     set box [$via getBBox]
     if {[[$via getBottomLayer] getName] eq "TopMetal1" && [[$via getTopLayer] getName] eq "TopMetal2"
-        && [$box getDX] == 4 * $dbu && [$box getDY] == 4 * $dbu} {
+        && [$box getDX] == $strap_width && [$box getDY] == $strap_width} {
         set supply_cut $via
         break
     }
@@ -67,33 +69,110 @@ foreach via [$block getVias] {
 if {$supply_cut eq ""} {
     error "the grid has no 4 x 4 um TopMetal1 to TopMetal2 via for the channel straps"
 }
+
+# TopMetal1 shapes of the grid and TopVia2 cuts already placed
+set taken {}
+set top_cuts {}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                set via [$box getBlockVia]
+                if {$via eq "NULL"} {
+                    set via [$box getTechVia]
+                }
+                set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+                if {"TopMetal1" ni $layers} continue
+                if {$layers eq {TopMetal1 TopMetal2}} {
+                    lappend top_cuts [list $net_name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            } elseif {[[$box getTechLayer] getName] ne "TopMetal1"} {
+                continue
+            }
+            lappend taken [list $net_name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+}
+
+# A channel strap keeps a spacing from every TopMetal1 shape, or lies exactly on a band
+# strap of its own net. Where it overlaps one only in part, the two straps' TopVia2 arrays
+# fall out of step and their cuts merge or crowd (TV2.a, TV2.b in run top-9).
+proc strap_fits {net_name left right low high} {
+    foreach shape $::taken {
+        lassign $shape other x1 y1 x2 y2
+        if {$y2 + $::strap_space <= $low || $y1 - $::strap_space >= $high} continue
+        if {$x2 + $::strap_space <= $left || $x1 - $::strap_space >= $right} continue
+        if {$other eq $net_name && $x1 == $left && $x2 == $right} continue
+        return 0
+    }
+    return 1
+}
+
 set band_reach [expr {[[[$block findInst [lindex $clusters 0]] getBBox] yMax] + round(($macro_halo + $supply_pitch) * $dbu)}]
 for {set index 1} {$index < [llength $clusters]} {incr index} {
     set channel_west [[[$block findInst [lindex $clusters [expr {$index - 1}]]] getBBox] xMax]
+    set channel_east [[[$block findInst [lindex $clusters $index]] getBBox] xMin]
     foreach {net_name from} {VDD 2.0 VSS 14.0} {
         set net [$block findNet $net_name]
-        set left [expr {$channel_west + round($from * $dbu)}]
-        set right [expr {$left + 4 * $dbu}]
         set crossings {}
         foreach swire [$net getSWires] {
             foreach box [$swire getWires] {
                 if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal2"} {
                     continue
                 }
-                if {[$box xMin] <= $left && [$box xMax] >= $right && [$box yMax] <= $band_reach} {
+                if {[$box xMin] <= $channel_west && [$box xMax] >= $channel_east && [$box yMax] <= $band_reach} {
                     lappend crossings [list [$box yMin] [$box yMax]]
                 }
             }
         }
         if {[llength $crossings] < 2} {
-            error "the $net_name channel strap at [microns $left] um crosses fewer than two TopMetal2 straps"
+            error "the $net_name channel strap of channel $index crosses fewer than two TopMetal2 straps"
         }
         set crossings [lsort -integer -index 0 $crossings]
+        set low [lindex $crossings 0 0]
+        set high [lindex $crossings end 1]
+
+        # Place nearest the usual offset, 2 um clear of both cluster outlines
+        set preferred [expr {$channel_west + round($from * $dbu)}]
+        set candidates [list $preferred]
+        foreach shape $taken {
+            lassign $shape other x1 y1 x2 y2
+            lappend candidates [expr {$x2 + $strap_space}] [expr {$x1 - $strap_space - $strap_width}]
+            if {$other eq $net_name && $x2 - $x1 == $strap_width} {
+                lappend candidates $x1
+            }
+        }
+        set left ""
+        foreach candidate [lsort -integer -unique $candidates] {
+            if {$candidate < $channel_west + 2 * $dbu || $candidate + $strap_width > $channel_east - 2 * $dbu} continue
+            if {![strap_fits $net_name $candidate [expr {$candidate + $strap_width}] $low $high]} continue
+            if {$left eq "" || abs($candidate - $preferred) < abs($left - $preferred)} {
+                set left $candidate
+            }
+        }
+        if {$left eq ""} {
+            error "no place for the $net_name channel strap in channel $index"
+        }
+        set right [expr {$left + $strap_width}]
+        puts [format "channel %d %s strap at %.2f um" $index $net_name [microns $left]]
+
         set swire [odb::dbSWire_create $net ROUTED]
-        odb::dbSBox_create $swire $strap_layer $left [lindex $crossings 0 0] $right [lindex $crossings end 1] STRIPE
+        odb::dbSBox_create $swire $strap_layer $left $low $right $high STRIPE
+        lappend taken [list $net_name $left $low $right $high]
         foreach crossing $crossings {
-            lassign $crossing low high
-            odb::dbSBox_create $swire $supply_cut [expr {($left + $right) / 2}] [expr {($low + $high) / 2}] STRIPE
+            set x [expr {($left + $right) / 2}]
+            set y [expr {([lindex $crossing 0] + [lindex $crossing 1]) / 2}]
+            set placed 0
+            foreach cut $top_cuts {
+                lassign $cut other x1 y1 x2 y2
+                if {$other eq $net_name && $x1 <= $x && $x <= $x2 && $y1 <= $y && $y <= $y2} {
+                    set placed 1
+                    break
+                }
+            }
+            if {!$placed} {
+                odb::dbSBox_create $swire $supply_cut $x $y STRIPE
+            }
         }
     }
 }
