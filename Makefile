@@ -5,7 +5,9 @@ SHELL := /bin/bash
 export PDK_ROOT ?= /opt/pdk
 export TMPDIR := /tmp
 export BUILD ?= build
-export THREADS ?= 4
+# Every stage runs on eight threads, since detailed routing and repair depend on the count,
+# and the count is part of each stage's key.
+export THREADS := 8
 export FLOW_DIR := flow
 
 LEVELS := beam_cluster cpt_top
@@ -25,7 +27,7 @@ rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(
 # CONTENT KEYS
 # Each stage's stamp is named by a hash of its scripts, its settings and the key of the
 # stage before it, so a stage is redone when the content of its inputs changes.
-key = $(shell cat $(2) | sha1sum | cut -c1-12 | sed 's/^/$(1)/' | sha1sum | cut -c1-12)
+key = $(shell cat $(2) | sha1sum | cut -c1-12 | sed 's/^/$(1)$(THREADS)/' | sha1sum | cut -c1-12)
 stamp = $(BUILD)/$(1)/stamps/$(2).$(KEY_$(2)_$(1))
 
 COMMON := flow/kit.tcl flow/load.tcl
@@ -155,10 +157,14 @@ check-floorplan-$(1): place-$(1)
 image-$(1): $(BUILD)/$(1)/final.odb
 	LEVEL=$(1) OUT=$(BUILD)/$(1) STAGE=final IMAGE=runs/$(1)_final.png IMAGE_WIDTH=$(IMAGE_WIDTH_$(1)) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl
 
+# Placement picture with the main units in colour
+place-image-$(1): place-$(1)
+	LEVEL=$(1) OUT=$(BUILD)/$(1) STAGE=place IMAGE=runs/$(1)_place.png IMAGE_WIDTH=$(IMAGE_WIDTH_$(1)) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/unit_image.tcl
+
 early-$(1): place-$(1)
 	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/place.odb
 
-.PHONY: synth-$(1) floorplan-$(1) scan-$(1) pdn-$(1) tap-$(1) gplace-$(1) place-$(1) check-floorplan-$(1) image-$(1) early-$(1)
+.PHONY: synth-$(1) floorplan-$(1) scan-$(1) pdn-$(1) tap-$(1) gplace-$(1) place-$(1) check-floorplan-$(1) image-$(1) place-image-$(1) early-$(1)
 endef
 
 # LEVEL ORDER
@@ -232,8 +238,8 @@ ci-function:
 	signoff run signoff/cpt_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/ci/cpt_top
 	signoff run signoff/beam_cluster.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/ci/beam_cluster
 
-ci: ci-function ci-flow check-floorplan-ci check-floorplan-fails early-ci four-state four-state-fails
-	@echo "ci: 8 passed, 0 failed"
+ci: ci-function ci-flow check-floorplan-ci check-floorplan-fails early-ci four-state four-state-fails gate-reset gate-reset-fails
+	@echo "ci: 10 passed, 0 failed"
 
 # STAGE FRAGMENTS
 -include mk/*.mk

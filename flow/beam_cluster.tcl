@@ -7,6 +7,7 @@ set hard_blocks {}
 set utilisation 0.56
 set utilisation_target 0.56
 set core_margin 4.0                      ;# die edge to core, um
+set die_limit {947.52 2131.92}          ;# um, the outline frozen at RTL freeze
 set top_aspect 1.6                       ;# width over height of the top's core
 set channel 20.0                         ;# plain channel between clusters at the top, um
 set macro_halo 10.0

@@ -8,6 +8,7 @@ set clusters {u_cluster0 u_cluster1 u_cluster2 u_cluster3}
 set utilisation 0.56
 set utilisation_target 0.56
 set core_margin 10.0
+set die_limit {3870.24 2430.54}         ;# um, the outline frozen at RTL freeze
 set channel 20.0
 set macro_halo 10.0
 set pin_layers {Metal2 Metal3}

@@ -39,7 +39,12 @@ foreach inst [$block getInsts] {
     }
     set cell_area [expr {$cell_area + $area}]
 }
-set core_area [expr {($cell_area + $macro_area) / $utilisation}]
+
+# GROWTH AFTER SYNTHESIS
+# Scan, the clock tree and repair grew the cluster's cells by 19% to the routed run bc-7, and
+# the top's by 29% to global route (run top-7), so each core is sized for 56% after growth.
+set growth [dict create beam_cluster 1.19 cpt_top 1.29]
+set core_area [expr {($cell_area * [dict get $growth $level] + $macro_area) / $utilisation}]
 
 # OUTLINE
 set site_width 0.48
@@ -50,7 +55,7 @@ if {$level eq "beam_cluster"} {
     set handle [open $::env(BUILD)/cpt_top/synth_area.txt]
     set top_figures [read $handle]
     close $handle
-    set band_area [expr {([dict get $top_figures cell_area] + [dict get $top_figures macro_area]) / $utilisation}]
+    set band_area [expr {([dict get $top_figures cell_area] * [dict get $growth cpt_top] + [dict get $top_figures macro_area]) / $utilisation}]
     set low 300.0
     set high 2000.0
     for {set step 0} {$step < 60} {incr step} {
@@ -68,30 +73,31 @@ if {$level eq "beam_cluster"} {
     set core_width [expr {ceil($core_width / $site_width) * $site_width}]
     set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
 } else {
-    # The band spans four clusters and three channels, so its height follows from its area.
-    # Scan, the clock trunk and repair grew the top's cells by 29% from synthesis in run
-    # top-6, and a band sized without that ended at 62% and overflowed at global route
-    # under the SRAMs, so the band is sized for 56% after that growth.
-    set band_growth 1.29
-    set core_area [expr {($cell_area * $band_growth + $macro_area) / $utilisation}]
+    # The band spans four clusters and three channels, so its height follows from its area
     set cluster [lindex $block_insts 0]
     set cluster_width [expr {[[$cluster getMaster] getWidth] / 1e3}]
     set cluster_height [expr {[[$cluster getMaster] getHeight] / 1e3}]
     set core_width [expr {4 * $cluster_width + 3 * $channel}]
     set core_width [expr {ceil($core_width / $site_width) * $site_width}]
     set band_height [expr {$core_area / $core_width}]
-    # Under the second table and the FIFO the band keeps 150 um for logic, and that strip
-    # carries the east half's traffic lengthwise. At global route of top-8 its horizontal
-    # overflow reached 81 tracks in one gcell column (3.3 rows of gcells) and detailed
-    # routing stalled near 300 markers, so the band is 40 um taller than its area needs.
-    set band_routing_allowance 40.0
-    set core_height [expr {ceil(($cluster_height + $band_height + $band_routing_allowance) / $row_height) * $row_height}]
+    set core_height [expr {ceil(($cluster_height + $band_height) / $row_height) * $row_height}]
 }
 # Rows start on the site grid counted from the die origin, so the margins are whole sites and rows
 set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
+
+# FROZEN OUTLINE
+# The outline fixed at RTL freeze is the largest die allowed. A smaller derived outline is kept.
+lassign $die_limit limit_width limit_height
+if {$die_width * $die_height > $limit_width * $limit_height} {
+    puts [format "derived die %.2f x %.2f um exceeds the frozen outline, which is used" $die_width $die_height]
+    set die_width $limit_width
+    set die_height $limit_height
+    set core_width [expr {$die_width - 2 * $margin_x}]
+    set core_height [expr {$die_height - 2 * $margin_y}]
+}
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]

@@ -10,6 +10,32 @@ source $::env(FLOW_DIR)/flow_limits.tcl
 source $::env(FLOW_DIR)/rc.tcl
 estimate_parasitics -placement
 
+# SRAM INPUTS
+# The SRAMs allow 0.595 ns edges on their inputs at slow, against 1 ns for the cells, and at
+# run bc-7 a data input behind a long net reached 1.004 ns. Every switching input but the
+# clock is driven by a buffer beside its pin, which repair may not remove or resize.
+set sram_buffer [lindex [get_lib_cells */sg13g2_buf_2] 0]
+set sram_buffers 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $sram_macros} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isInputSignal] || [string match *CLK [[$iterm getMTerm] getName]]} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [string match *tie* [[[$driver getInst] getMaster] getName]]} continue
+        set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+        set box [$iterm getBBox]
+        set location [list [expr {([$box xMin] + [$box xMax]) / 2e3}] [expr {([$box yMin] + [$box yMax]) / 2e3}]]
+        set name [format "sram_input_%d" $sram_buffers]
+        insert_buffer -buffer_cell $sram_buffer -load_pins [get_pins $pin_name] -location $location -buffer_name $name
+        set_dont_touch [get_cells $name]
+        incr sram_buffers
+    }
+}
+puts "$sram_buffers SRAM input buffers"
+detailed_placement
+estimate_parasitics -placement
+
 # ELECTRICAL REPAIR
 repair_design -slew_margin 20 -cap_margin 50
 
