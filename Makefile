@@ -159,7 +159,7 @@ image-$(1): $(BUILD)/$(1)/final.odb
 
 # Placement picture with the main units in colour
 place-image-$(1): place-$(1)
-	LEVEL=$(1) OUT=$(BUILD)/$(1) STAGE=place IMAGE=runs/$(1)_place.png IMAGE_WIDTH=$(IMAGE_WIDTH_$(1)) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/unit_image.tcl
+	LEVEL=$(1) OUT=$(BUILD)/$(1) STAGE=place IMAGE=runs/$(1)_place.png IMAGE_WIDTH=$(IMAGE_WIDTH_$(1)) $(OPENROAD) flow/unit_image.tcl
 
 early-$(1): place-$(1)
 	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/place.odb

@@ -1,27 +1,39 @@
 source $::env(FLOW_DIR)/kit.tcl
 read_db $::env(OUT)/$::env(STAGE).odb
 
-# VIEW
-gui::fit
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Misc/Highlight selected" visible true
-
-# UNITS
-# Highlight groups give each unit its own colour: loop engine and SRAM wrappers, correlator
-# lanes, NCO rings, dump registers, and the rest as placed.
+# UNIT OF EACH CELL
+# Loop engine and SRAM wrappers, correlator lanes, NCO rings and dump registers get a
+# colour each; macros are drawn as outlines.
 set units {
-    0 {u_engine/* u_history/* u_loopstate/*}
-    1 {g_lane*u_correlator*}
-    2 {g_lane*u_nco_ring*}
-    3 {u_dump/*}
+    engine {u_engine/* u_history/* u_loopstate/*}
+    lane {g_lane*u_correlator*}
+    nco {g_lane*u_nco_ring*}
+    dump {u_dump/*}
 }
-foreach {group patterns} $units {
-    foreach pattern $patterns {
-        select -type Inst -name $pattern -highlight $group
+set block [ord::get_db_block]
+set handle [open $::env(IMAGE).txt w]
+set die [$block getDieArea]
+puts $handle "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
+    set kind other
+    if {[$master isBlock]} {
+        set kind macro
+    } else {
+        foreach {unit patterns} $units {
+            foreach pattern $patterns {
+                if {[string match $pattern [$inst getName]]} {
+                    set kind $unit
+                    break
+                }
+            }
+            if {$kind ne "other"} break
+        }
     }
+    set box [$inst getBBox]
+    puts $handle "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
 }
-gui::clear_selections
-
-set die [[ord::get_db_block] getDieArea]
-set resolution [expr {[ord::dbu_to_microns [$die dx]] / $::env(IMAGE_WIDTH)}]
-save_image -resolution $resolution $::env(IMAGE)
+close $handle
+exec python3 $::env(FLOW_DIR)/unit_image.py $::env(IMAGE).txt $::env(IMAGE_WIDTH) $::env(IMAGE)
+file delete $::env(IMAGE).txt

@@ -40,3 +40,8 @@ top-9,cpt_top,repair,0.309,0.000,0.026,not run,not run,305982,band 40 um taller 
 top-9,cpt_top,groute,0.299,0.000,0.032,343,not run,308546,overflow at the corner of the second table's west end
 top-9,cpt_top,route,-0.549,,-0.071,343,3,,OpenROAD extraction x1.12/x0.88; 3 Metal5 shorts over the second table's south edge; 683 pins over the flow's 1 ns slew limit; 8 threads
 top-9,cpt_top,eco,-0.781,-53.78,-2.101,,6,310710,sign-off whole run: func setup met, hold -0.075 ns; shift setup -0.781 and hold -2.101 ns; DRC 6 at channel straps; LVS, antenna, routing, IR pass; gatesim fails; 12 threads
+bc-7-syn1,beam_cluster,place,0.048,,,not run,not run,824188,register-free modules flattened before mapping; 39431 synthesised cells; bc-7 floorplan (runs/beam_cluster_synthesis.rst)
+bc-8-region,beam_cluster,global_place,-6.460,-1757.6,-0.288,not run,not run,843246,trial: loop engine region between the SRAM columns; new outline and fitted wire RC; 4 threads (runs/beam_cluster_engine_region.rst)
+bc-8-region,beam_cluster,place,-2.890,-357.1,-0.280,not run,not run,858146,trial: region released after global placement; not used
+bc-8-free,beam_cluster,global_place,-0.912,-143.5,-0.534,not run,not run,866547,control without the region; bc-7 synthesis; 4 threads
+bc-8-free,beam_cluster,place,0.019,0.000,-0.527,not run,not run,869640,control without the region
