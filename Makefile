@@ -40,12 +40,14 @@ UNMATCHED := \[WARNING STA-[0-9]+\] .*( not found\.|no valid objects)
 # run_openroad level stage script
 define run_openroad
 	mkdir -p $(BUILD)/$(1)/stamps
-	LEVEL=$(1) OUT=$(BUILD)/$(1) SDC_FUNC=$(SDC_$(1)) $(OPENROAD) $(3) 2>&1 | tee $(BUILD)/$(1)/$(2).log
+	LEVEL=$(1) OUT=$(BUILD)/$(1) SDC_FUNC=$(SDC_$(1)) SDC_SHIFT=constraints/$(1).shift.sdc $(OPENROAD) $(3) 2>&1 | tee $(BUILD)/$(1)/$(2).log
 	! grep -E '$(UNMATCHED)' $(BUILD)/$(1)/$(2).log
 endef
 
 define level_sources
 RTL_$(1) := $$(call rtl_files,$$(DESIGN_$(1)))
+# A level with its own shift-mode hold repair runs it after the functional repair
+REPAIR_SHIFT_$(1) := $$(if $$(wildcard flow/$(1)_repair_shift.tcl),flow/$(1)_repair_shift.tcl constraints/$(1).shift.sdc)
 KEY_synth_$(1) := $$(call key,$(1),$$(RTL_$(1)) $$(DESIGN_$(1)) flow/synth.tcl flow/abc.script flow/kit.tcl flow/$(1).tcl)
 endef
 
@@ -57,7 +59,7 @@ KEY_global_place_$(1) := $$(call key,$$(KEY_tap_$(1)),flow/global_place.tcl flow
 KEY_place_$(1) := $$(call key,$$(KEY_global_place_$(1)),flow/place.tcl flow/rc.tcl flow/report.tcl $$(SDC_$(1)) $(COMMON))
 KEY_cts_$(1) := $$(call key,$$(KEY_place_$(1)),$$(CTS_SCRIPT_$(1)) flow/rc.tcl flow/report.tcl $$(SDC_$(1)) $(COMMON))
 KEY_skew_$(1) := $$(call key,$$(KEY_cts_$(1)),flow/skew.tcl constraints/$(1).skew flow/rc.tcl flow/report.tcl $$(SDC_$(1)) $(COMMON))
-KEY_repair_$(1) := $$(call key,$$(KEY_skew_$(1)),flow/repair.tcl flow/flow_limits.tcl flow/corners.tcl flow/rc.tcl flow/report.tcl $$(SDC_$(1)) $(COMMON))
+KEY_repair_$(1) := $$(call key,$$(KEY_skew_$(1)),flow/repair.tcl $$(REPAIR_SHIFT_$(1)) flow/flow_limits.tcl flow/corners.tcl flow/rc.tcl flow/report.tcl $$(SDC_$(1)) $(COMMON))
 KEY_groute_$(1) := $$(call key,$$(KEY_repair_$(1)),flow/global_route.tcl $$(wildcard flow/$(1)_pre_groute.tcl) flow/flow_limits.tcl flow/corners.tcl flow/rc.tcl flow/report.tcl $$(SDC_$(1)) $(COMMON))
 KEY_route_$(1) := $$(call key,$$(KEY_groute_$(1)),flow/detail_route.tcl flow/flow_limits.tcl flow/corners.tcl flow/rc.tcl $$(SDC_$(1)) $(COMMON))
 KEY_eco_$(1) := $$(call key,$$(KEY_route_$(1)),flow/eco.tcl flow/flow_limits.tcl flow/corners.tcl flow/rc.tcl $$(SDC_$(1)) $(COMMON))
@@ -111,6 +113,7 @@ $$(call stamp,$(1),skew): $$(call stamp,$(1),cts)
 $$(call stamp,$(1),repair): $$(call stamp,$(1),skew)
 	rm -f $(BUILD)/$(1)/stamps/repair.*
 	$$(call run_openroad,$(1),repair,flow/repair.tcl)
+	$$(if $$(REPAIR_SHIFT_$(1)),$$(call run_openroad,$(1),repair_shift,flow/$(1)_repair_shift.tcl))
 	touch $$@
 
 $$(call stamp,$(1),groute): $$(call stamp,$(1),repair)

@@ -422,6 +422,66 @@ for {set round 0} {$round < 12} {incr round} {
 }
 puts "$inserted delay cells ahead of the top taps"
 
+# SHIFT BALANCE
+# In shift every domain takes clk_scan through its clock mux, and the ADC and host trees are
+# far shorter than the core's trunk and clusters. At run top-9 the ADC FIFO's registers
+# clocked 1.7 ns ahead of the core's mean in shift, which failed shift hold by 2.1 ns and
+# the clk_scan port skew. Delay cells go in ahead of the clk_scan input of the ADC and host
+# muxes until each domain's registers meet the core registers' mean in shift. The
+# functional clocks never pass through them. The shift clock is probed on the port while the
+# muxes stay in functional mode, so each domain's shift mean is its functional mean moved by
+# the difference of the two clocks' arrivals at its mux.
+create_clock -name shift_probe -period 40.0 [get_ports clk_scan]
+set_propagated_clock [get_clocks shift_probe]
+
+proc arrival_at {pin_name clock} {
+    set times [dict get [::clock_arrival::at_vertex [lindex [[get_pins $pin_name] vertices] 0] rise] $clock]
+    return [expr {[lindex [dict values $times] 0] * 1e9}]
+}
+
+proc shift_means {} {
+    global target
+    sta::delays_invalid
+    set registers [::clock_arrival::latencies [::clock_arrival::macros]]
+    set means [dict create u_clkmux_core/u_mux [expr {$target - [arrival_at u_clkmux_core/u_mux/A0 clk_core] \
+        + [arrival_at u_clkmux_core/u_mux/A1 shift_probe]}]]
+    foreach {clock mux} {clk_adc u_clkmux_adc/u_mux clk_host u_clkmux_host/u_mux} {
+        set times [lmap corners [dict values [dict get $registers $clock]] {expr {[lindex [dict values $corners] 0] * 1e9}}]
+        dict set means $mux [expr {[mean $times] - [arrival_at $mux/A0 $clock] + [arrival_at $mux/A1 shift_probe]}]
+    }
+    return $means
+}
+
+set shift_inserted 0
+for {set round 0} {$round < 12} {incr round} {
+    estimate_parasitics -placement
+    set means [shift_means]
+    set added 0
+    foreach mux {u_clkmux_adc/u_mux u_clkmux_host/u_mux} {
+        set shortfall [expr {[dict get $means u_clkmux_core/u_mux] - [dict get $means $mux]}]
+        set cell ""
+        foreach {candidate delay} $delay_cells {
+            if {$delay <= $shortfall + 0.03} {
+                set cell $candidate
+                break
+            }
+        }
+        if {$cell eq ""} continue
+        incr shift_inserted
+        incr added
+        insert_buffer -buffer_cell $cell -load_pins [get_pins $mux/A1] \
+            -location [location [[$block findInst $mux] findITerm A1]] \
+            -buffer_name shift_delay_$shift_inserted -net_name shift_delay_$shift_inserted
+    }
+    if {!$added} break
+    detailed_placement
+}
+dict for {mux time} [shift_means] {
+    puts [format "shift: %s registers at %.3f ns mean, slow" $mux $time]
+}
+puts "$shift_inserted delay cells ahead of the shift clock inputs"
+delete_clock [get_clocks shift_probe]
+
 # LEGALISE
 detailed_placement
 check_placement -verbose
