@@ -101,9 +101,18 @@ check-hold-buffers-fails:
 	fi
 	grep -E '^HOLD BUFFERS FAIL: .* budget under 8%' $(TIMING_BAD)/hold_buffers.log
 
+# The cluster's sign-off netlist with the top's SPEF, whose names miss it, must stop the
+# timing checks at the annotation guard. The SPEF is copied so that it is newer than the
+# cluster's database.
+check-annotation-fails:
+	mkdir -p $(TIMING_BAD)/signoff/beam_cluster/layout $(TIMING_BAD)/signoff/beam_cluster/parasitics
+	cp $(BUILD)/signoff/beam_cluster/layout/final.v $(TIMING_BAD)/signoff/beam_cluster/layout/final.v
+	cp $(BUILD)/signoff/cpt_top/parasitics/slow_1p08V_125C.spef $(TIMING_BAD)/signoff/beam_cluster/parasitics/slow_1p08V_125C.spef
+	$(call expect_failure,insertion_delay,beam_cluster:func:slow,SOURCE=signoff SIGNOFF_DIR=$(TIMING_BAD)/signoff,the SPEF misses the netlist)
+
 TIMING_CHECKS := check-flat-timing check-insertion-delay check-clock-skew check-skew-schedule check-hold-buffers check-clock-slew
 
-own-checks-timing: $(TIMING_CHECKS) $(addsuffix -fails,$(TIMING_CHECKS))
+own-checks-timing: $(TIMING_CHECKS) $(addsuffix -fails,$(TIMING_CHECKS)) check-annotation-fails
 	@echo "own-checks-timing: $(words $^) passed"
 
-.PHONY: own-checks-timing $(TIMING_CHECKS) $(addsuffix -fails,$(TIMING_CHECKS))
+.PHONY: own-checks-timing $(TIMING_CHECKS) $(addsuffix -fails,$(TIMING_CHECKS)) check-annotation-fails
