@@ -28,7 +28,7 @@ foreach inst [[ord::get_db_block] getInsts] {
         set location [list [expr {([$box xMin] + [$box xMax]) / 2e3}] [expr {([$box yMin] + [$box yMax]) / 2e3}]]
         set name [format "sram_input_%d" $sram_buffers]
         insert_buffer -buffer_cell $sram_buffer -load_pins [get_pins $pin_name] -location $location -buffer_name $name
-        set_dont_touch [get_cells $name]
+        [[[$iterm getNet] getFirstOutput] getInst] setDoNotTouch 1
         incr sram_buffers
     }
 }
