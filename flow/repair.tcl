@@ -13,9 +13,9 @@ estimate_parasitics -placement
 # SRAM INPUTS
 # The SRAMs allow 0.595 ns edges on their inputs at slow, against 1 ns for the cells, and at
 # run bc-7 a data input behind a long net reached 1.004 ns. Every switching input but the
-# clock is driven by a buffer beside its pin, which repair may not remove or resize.
+# clock is driven by a buffer beside its pin, which setup repair may not remove or resize.
 set sram_buffer [lindex [get_lib_cells */sg13g2_buf_2] 0]
-set sram_buffers 0
+set sram_buffers {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ni $sram_macros} continue
     foreach iterm [$inst getITerms] {
@@ -26,13 +26,14 @@ foreach inst [[ord::get_db_block] getInsts] {
         set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
         set box [$iterm getBBox]
         set location [list [expr {([$box xMin] + [$box xMax]) / 2e3}] [expr {([$box yMin] + [$box yMax]) / 2e3}]]
-        set name [format "sram_input_%d" $sram_buffers]
+        set name [format "sram_input_%d" [llength $sram_buffers]]
         insert_buffer -buffer_cell $sram_buffer -load_pins [get_pins $pin_name] -location $location -buffer_name $name
-        [[[$iterm getNet] getFirstOutput] getInst] setDoNotTouch 1
-        incr sram_buffers
+        set buffer [[[$iterm getNet] getFirstOutput] getInst]
+        $buffer setDoNotTouch 1
+        lappend sram_buffers $buffer
     }
 }
-puts "$sram_buffers SRAM input buffers"
+puts "[llength $sram_buffers] SRAM input buffers"
 detailed_placement
 estimate_parasitics -placement
 
@@ -71,6 +72,11 @@ if {[dict get $remove_chains $level]} {
 }
 
 # HOLD REPAIR
+# Hold repair stops (RSZ-3009) on a net whose only load is held, so the SRAM input buffers
+# are released first. Hold buffers then go ahead of them.
+foreach buffer $sram_buffers {
+    $buffer setDoNotTouch 0
+}
 # Offsets from the skew schedule have already moved the SRAM inputs, so only the rest
 # is left to buffers. At the top, hold buffers that were allowed to cost setup went onto
 # the interpolator's multiplier paths and left them 1.24 ns short, so there they must not.
