@@ -32,7 +32,12 @@ set_output_delay {*}$outside -max 10.0 $data_outputs
 set_output_delay {*}$outside -min 0.0 $data_outputs
 
 # RESET
-# rst_n reaches every flop directly while the synchroniser is bypassed; it is static during shift
-set_input_delay {*}$outside 0.0 [get_ports rst_n]
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports rst_n]
+# The tester changes rst_core_n 20 to 24 ns after clk_scan rises, and the top takes up to 4 ns more to bring it to rst_n
+set_input_delay {*}$outside -max 28.0 [get_ports rst_n]
+set_input_delay {*}$outside -min 20.0 [get_ports rst_n]
+
+# With the synchroniser bypassed, rst_n must reach every flop before the next edge at 40 ns, less the setup uncertainty
+set_max_delay 39.78 -ignore_clock_latency -from [get_ports rst_n]
+
+# Removal holds by the same protocol, since rst_n changes no sooner than 20 ns after a clk_scan edge
 set_false_path -hold -from [get_ports rst_n]

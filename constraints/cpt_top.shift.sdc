@@ -29,7 +29,14 @@ set_output_delay {*}$outside -max 10.0 [all_outputs]
 set_output_delay {*}$outside -min 0.0 [all_outputs]
 
 # RESETS
-# The resets reach every flop directly while the synchronisers are bypassed; they are static during shift
-set_input_delay {*}$outside 0.0 [get_ports {rst_core_n rst_adc_n rst_host_n}]
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_adc_n rst_host_n}]
-set_false_path -hold -from [get_ports {rst_core_n rst_adc_n rst_host_n}]
+set resets [get_ports {rst_core_n rst_adc_n rst_host_n}]
+
+# The tester changes a reset only while clk_scan is low, 20 to 24 ns after its rising edge
+set_input_delay {*}$outside -max 24.0 $resets
+set_input_delay {*}$outside -min 20.0 $resets
+
+# With the synchronisers bypassed, each reset must reach every flop before the next edge at 40 ns, less the setup uncertainty
+set_max_delay 39.78 -ignore_clock_latency -from $resets
+
+# Removal holds by the same protocol, since no reset changes within 20 ns after a clk_scan edge
+set_false_path -hold -from $resets

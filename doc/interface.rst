@@ -649,6 +649,25 @@ crossing that it touches.
 A sample FIFO overflow also stops every beam. A stopped beam keeps producing records with the
 tracking bit clear until the host starts it again.
 
+With ``test_mode`` high the resets bypass their synchronisers and reach the flops directly, so
+the tester must change them in step with ``clk_scan``. ``clk_scan`` has a 40 ns period and, at
+its pin, rises at 0 ns and falls at 20 ns of each cycle. A reset may change only while
+``clk_scan`` is low, inside the window below, and is held high while ``scan_en`` is high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - may change (ns after ``clk_scan`` rises)
+   * - ``rst_core_n``, ``rst_adc_n``, ``rst_host_n``
+     - 20 to 24
+   * - ``rst_n`` of each cluster
+     - 20 to 28
+
+Every reset edge then comes at least 20 ns after a rising edge of ``clk_scan`` and at least
+16 ns before the next one at the top's pins. The cluster's window allows 4 ns for the top to
+carry ``rst_core_n`` to ``rst_n``.
+
 RTL freeze
 ----------
 

@@ -60,9 +60,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own chains are stitched after global placement; the RTL ties their scan_out bits low"
 
+# The clusters are hardened, so their own sign-off judges the synchroniser behind rst_n
 [[crossing]]
 scheme = "reset"
-from = ["rst_core_n", "rst_adc_n", "rst_host_n"]
+from = ["rst_core_n"]
+to = ["u_cluster*.rst_n"]
+modes = ["func"]
+reason = "the core reset enters each cluster unsynchronised and is released there by the cluster's own two-stage synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_adc_n", "rst_host_n", "rst_core_n"]
 modes = ["func"]
 reason = "asynchronous resets, each released by its own synchroniser in every domain that it clears"
 
@@ -74,8 +82,8 @@ reason = "the reset synchronisers are bypassed in test mode and the resets are s
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_adc_fifo*write_gray*", "u_adc_fifo*read_gray*"]
-reason = "sample FIFO Gray pointers, two-stage synchronisers each way"
+from = ["u_adc_fifo.u_write_pointer.gray", "u_adc_fifo.u_read_pointer.gray"]
+reason = "sample FIFO Gray pointers, two-stage synchronisers each way. Synthesis merges each pointer's top Gray bit with the equal top bit of its binary count, so those flops drive the binary net"
 
 [[crossing]]
 scheme = "qualified"
@@ -84,8 +92,13 @@ reason = "sample FIFO words, read through the mux only once the synchronised wri
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_host_in_fifo*write_gray*", "u_host_in_fifo*read_gray*"]
-reason = "host inbound FIFO Gray pointers, two-stage synchronisers each way"
+from = ["u_adc_fifo.overflow_toggle"]
+reason = "sample FIFO overflow flag, toggled in clk_adc for each dropped sample and turned into a one-cycle event in clk_core after two stages. It changes at most once per 31.25 ns clk_adc cycle, which spans four clk_core cycles"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host_in_fifo.u_write_pointer.gray", "u_host_in_fifo.u_read_pointer.gray"]
+reason = "host inbound FIFO Gray pointers, two-stage synchronisers each way, top bits merged with the binary counts as in the sample FIFO"
 
 [[crossing]]
 scheme = "qualified"

@@ -1,0 +1,78 @@
+Strict antenna deck on top-9 and bc-7
+=====================================
+
+The kit's antenna deck passes a net whose diode joins it only on a higher metal. We ran a copy
+of the deck in which a diode protects a net only from the layer at which it is already
+connected. The copy was made from the kit's ``antenna.drc`` by the recipe in ``signoff help
+closing``, and KLayout ran it single-threaded on copies of the two final GDS files:
+
+.. code-block:: text
+
+   klayout -b -r strict.drc -rd input=beam_cluster.gds -rd topcell=beam_cluster -rd threads=1   20 min, 2.7 GB
+   klayout -b -r strict.drc -rd input=cpt_top.gds -rd topcell=cpt_top -rd threads=1             30 min, 3.4 GB
+
+The limit is a cumulative metal ratio of 200 (Ant.b), and a ratio up to 220 may stand.
+
+Results
+-------
+
+Both runs report the same three nets, and all of them lie inside the cluster. The top's run
+places every marker in the cell ``beam_cluster``, so each net occurs in all four clusters. No
+marker lies in the top's own wiring, at the cluster pins or elsewhere. The diodes that the top
+places beside the cluster pins before global routing leave no net over the limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate (um, in beam_cluster)
+     - nearest macro pin
+     - Metal2
+     - Metal3
+     - Metal4
+     - cumulative
+     - verdict
+   * - 81.6, 404.8
+     - ``u_history/u_macro`` ``A_ADDR[5]`` or a neighbour
+     - 62.0
+     - 3.9
+     - 157.6
+     - 224.3
+     - over 220
+   * - 115.2, 270.5
+     - ``u_history/u_macro`` ``A_BIST_DIN[23]`` (``net487``)
+     - 14.4
+     - 1.7
+     - 189.3
+     - 206.7
+     - may stand
+   * - 115.2, 12.0
+     - ``u_history/u_macro`` ``A_BIST_DIN[0]`` (``net472``)
+     - 10.1
+     - 157.6
+     - 31.7
+     - 200.6
+     - may stand
+
+Each net has two gates, which lie inside the history SRAM (``RM_IHPSG13_1P_256x64``) behind its
+pins on the east edge (x = 122.84 um). The first marker category is Ant.b on Metal4, and every
+higher metal repeats it. The nets were matched to the nearest SRAM pin in the routed database,
+not traced through the SRAM's layout, so the pin names in the table are a likely match. The two
+``A_BIST_DIN`` pins are tied inputs, and neither of their nets has a diode. At the first gate the
+nearest pins are four address bits 0.5 um apart, so the address bit is uncertain.
+
+Likely fix
+----------
+
+The cause is the SRAM, not the cluster boundary. Its gate area is small beside the 160 to
+190 um of Metal4 (Metal3 on the last net) that reaches each of these pins. The flow's antenna
+repair gave some SRAM pins a diode and missed these three. A diode beside each listed SRAM input
+before global routing in the cluster flow would protect them from Metal1, as the top does for
+the cluster pins. A shorter route to the tie cells would serve the two ``A_BIST_DIN`` nets too.
+Only the first net must be fixed, since the other two are within 220.
+
+Not checked
+-----------
+
+The SRAM's internal connection from pin to gate was not traced. The run did not use the kit's
+own deck, so these markers are not a sign-off result. Sign-off's ``antenna`` check passed on
+both layouts (runs top-9 and bc-7).
