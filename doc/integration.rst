@@ -153,9 +153,11 @@ Every input is driven by an ``sg13g2_buf_4`` and every output loads 10 fF. The d
 
 In the shift mode every data input and output has 10.0 ns (max) and 0.0 ns (min) against
 ``clk_scan`` (40 ns). The resets ``rst_core_n``, ``rst_adc_n`` and ``rst_host_n`` are asserted
-asynchronously and released by the block's own synchronisers. Only their wire to the
-synchroniser is bounded, at 5.0 ns in the functional mode and 10.0 ns in the shift mode, with no
-hold check.
+asynchronously and released by the block's own synchronisers. In the functional mode only
+their wire to the synchroniser is bounded, at 5.0 ns, with no hold check. In the shift mode the
+synchronisers are bypassed, and the tester changes a reset only 20 to 24 ns after a rising edge
+of ``clk_scan``, as the specification's reset section states. Each reset then must reach every
+flop by the next rising edge (39.78 ns, less the setup uncertainty).
 
 .. list-table:: ``beam_cluster``, functional mode (project configuration, not locked)
    :header-rows: 1
@@ -178,8 +180,9 @@ hold check.
      - 0.0
 
 In the shift mode the cluster's data ports have 10.0 ns against ``clk_scan``, which arrives on
-the ``clk_core`` pin. ``rst_n`` is bounded at 4.0 ns in the functional mode and 10.0 ns in the
-shift mode.
+the ``clk_core`` pin. ``rst_n`` is bounded at 4.0 ns in the functional mode. In the shift mode it
+changes 20 to 28 ns after a rising edge of ``clk_scan`` at the cluster's pin and must reach every
+flop by 39.78 ns.
 
 Clock latency
 -------------
