@@ -255,7 +255,8 @@ all: views
 # Every step runs, and the target fails at the end if any of them failed.
 SIGNOFF_JOBS ?= 6
 OWN_CHECKS := own-checks-timing own-checks-geometry scan-shift scan-shift-fails \
-    four-state four-state-fails check-gds-fails check-clock-latency-fails
+    four-state four-state-fails check-gds-fails check-clock-latency-fails check-reset-entry check-reset-entry-fails \
+    gate-reset gate-reset-fails
 
 signoff: gds-beam_cluster abstract-beam_cluster gds-cpt_top
 	status=0; \

@@ -152,3 +152,26 @@ With this bound the top's reset distribution may take up to 10.8 ns from the pin
 and top-9 takes 5.8 ns. The cluster's may take 9.4 ns behind ``rst_n`` and takes 3.8 ns.
 The reset trees need no further work for shift. The shift hold misses of top-9 (the ADC FIFO's
 pointers at their synchronisers, and ``scan_out``) are unchanged.
+
+Own check of the core reset into the clusters
+---------------------------------------------
+
+``make check-reset-entry`` stands in for the open cluster pins. It reads the top's netlist in
+OpenSTA with the cluster and the SRAMs as black boxes, and walks back from each
+``u_cluster*/rst_n`` through single drivers to the port. Buffers and delay cells may sit on the
+path, and inverters only in pairs. Any other cell, a second driver or another port fails it,
+and so does a cluster sign-off report that is missing, unreadable or without a passing
+``reset/rst_n``. On sign-off's top-9 netlist and the bc-7 report it printed, in 1.2 s:
+
+.. code-block:: text
+
+   u_cluster2/rst_n: rst_core_n fanout3535 (sg13g2_buf_2) wire3537 (sg13g2_buf_8) wire6059 (sg13g2_buf_8)
+   RESET ENTRY PASS: rst_core_n reaches rst_n of 4 clusters through 2 to 4 cells, none but buffers,
+   delay cells and inverter pairs (0 inverters at most), and the cluster's reset/rst_n pass, 2 crossings
+
+The flow's top-9 netlist gives the same paths. ``make check-reset-entry-fails`` puts an AND gate
+with ``test_mode`` in front of ``u_cluster2/rst_n``, and the check then fails with
+``u_cluster2/rst_n passes through reset_entry_gate (sg13g2_and2_1)``. It fails as well on a
+cluster report whose ``reset/rst_n`` fails and on a missing report. The check does not compare
+the cluster report's inputs with the cluster's current layout, which the sign-off levels check
+does.
