@@ -17,8 +17,18 @@ proc microns {value} {
 }
 
 # UTILISATION
-# The outline is sized at the target on the scan-ready netlist; electrical and timing repair
-# may add up to ten points before the tree is built.
+# The floorplan sizes the core for the target after the growth that scan, the clock tree and
+# repair bring, so a placed design lies between the target less that growth and the target.
+# The growth figures are read from the floorplan script itself.
+set handle [open flow/floorplan.tcl]
+set floorplan_text [read $handle]
+close $handle
+if {![regexp {set growth \[dict create ([^\]]+)\]} $floorplan_text -> growth_figures] ||
+    ![dict exists $growth_figures $level]} {
+    puts "FLOORPLAN CHECK FAILED\nno growth figure for $level in flow/floorplan.tcl"
+    exit 1
+}
+set growth [dict get $growth_figures $level]
 set cell_area 0.0
 set macro_area 0.0
 set block_area 0.0
@@ -40,9 +50,10 @@ if {[llength $hard_blocks]} {
     set available [expr {$available - [$core dx] * double($cluster_height)}]
 }
 set utilisation [expr {($cell_area + $macro_area) / $available}]
-puts [format "utilisation %.3f against %.2f" $utilisation $utilisation_target]
-if {$utilisation < $utilisation_target - 0.01 || $utilisation > $utilisation_target + 0.10} {
-    fail [format "utilisation %.3f is off the target %.2f" $utilisation $utilisation_target]
+set lowest [expr {$utilisation_target / $growth}]
+puts [format "utilisation %.3f against %.3f to %.2f" $utilisation $lowest $utilisation_target]
+if {$utilisation < $lowest - 0.01 || $utilisation > $utilisation_target + 0.01} {
+    fail [format "utilisation %.3f is off the range %.3f to %.2f" $utilisation $lowest $utilisation_target]
 }
 
 # MACROS AND KEEP-OUTS

@@ -15,12 +15,28 @@ foreach name $clusters {
 }
 set cluster_top [expr {$core_y + [[[$block findInst [lindex $clusters 0]] getMaster] getHeight] / double($dbu)}]
 
+# PORT LISTS
+proc port_names {patterns} {
+    set names {}
+    foreach pattern $patterns {
+        foreach term [[ord::get_db_block] getBTerms] {
+            if {[string match $pattern [$term getName]]} {
+                lappend names [$term getName]
+            }
+        }
+    }
+    return $names
+}
+set read_side_ports [port_names {host_out_*}]
+
 # SRAMS
-# The first dynamics table takes the north-west corner, and the second stands beside the
-# measurement FIFO in the north-east corner, all with pins facing south into the band.
+# The first dynamics table takes the north-west corner, the measurement FIFO the north-east
+# corner, and the second table stands west of the FIFO, all with pins facing south into the band.
 # With both tables in the west half, the band under them (146 um) overflowed at global
 # route by 27,000 gcell edges; the interpolator now sits in full band height between them.
-set sram_gap 40.0
+# The gap between the second table and the FIFO holds the host read-side pins, which
+# leave from the FIFO's read port, at one and a half times their pin spacing.
+set sram_gap [expr {2 * $macro_halo + 10.0 * ceil(1.5 * [llength $read_side_ports] * $pin_spacing / 10.0)}]
 proc master_size {name} {
     set master [[[ord::get_db_block] findInst $name] getMaster]
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -40,19 +56,10 @@ place_macro -macro_name u_dyn_table1/u_macro -orientation R0 \
     -location [list $table1_x [expr {$core_top - $table_height}]]
 
 # PINS
-# Signal pins stay on the band's share of each edge: ADC west, host and scan north between
-# the two tables, timebase east.
-proc port_names {patterns} {
-    set names {}
-    foreach pattern $patterns {
-        foreach term [[ord::get_db_block] getBTerms] {
-            if {[string match $pattern [$term getName]]} {
-                lappend names [$term getName]
-            }
-        }
-    }
-    return $names
-}
+# Signal pins stay on the band's share of each edge. ADC pins are on the west edge and
+# timebase pins on the east edge. On the north edge, scan and the host write side share
+# the span between the two tables, scan to the west and the write side next to the
+# packet decoder, and the host read side stands in the gap beside the FIFO.
 set band_bottom [expr {$cluster_top + 2 * $macro_halo}]
 set north_from [expr {$core_x + $table_width + $macro_halo}]
 set north_to [expr {$table1_x - $macro_halo}]
@@ -60,9 +67,11 @@ set north_middle [expr {($north_from + $north_to) / 2}]
 set_io_pin_constraint -region [format "left:%.2f-%.2f" $band_bottom [expr {$core_top - $table_height - $macro_halo}]] \
     -pin_names [port_names {clk_adc rst_adc_n adc_*}]
 set_io_pin_constraint -region [format "top:%.2f-%.2f" $north_from $north_middle] \
-    -pin_names [port_names {clk_host rst_host_n host_*}]
-set_io_pin_constraint -region [format "top:%.2f-%.2f" $north_middle $north_to] \
     -pin_names [port_names {clk_scan test_mode scan_*}]
+set_io_pin_constraint -region [format "top:%.2f-%.2f" $north_middle $north_to] \
+    -pin_names [port_names {clk_host rst_host_n host_in_*}]
+set_io_pin_constraint -region [format "top:%.2f-%.2f" [expr {$table1_x + $table_width + $macro_halo}] [expr {$fifo_x - $macro_halo}]] \
+    -pin_names $read_side_ports
 set_io_pin_constraint -region [format "right:%.2f-%.2f" $band_bottom [expr {$core_top - $fifo_height - $macro_halo}]] \
     -pin_names [port_names {clk_core rst_core_n tb_*}]
 place_pins -hor_layers [lindex $pin_layers 1] -ver_layers [lindex $pin_layers 0] -min_distance $pin_spacing

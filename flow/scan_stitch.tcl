@@ -88,9 +88,17 @@ foreach {root count} $scan_domains {
     set size [expr {int(ceil([llength $flops] / double($count)))}]
     for {set strip 0} {$strip < $count} {incr strip} {
         set members [lrange $flops [expr {$strip * $size}] [expr {($strip + 1) * $size - 1}]]
+        # Each chain runs along the longer side of its strip: south to north in the
+        # cluster's tall strips, and west to east in the top's band, where an order by y
+        # would cross the strip's full width at almost every link.
+        set xs [lmap inst $members {lindex [$inst getLocation] 0}]
+        set ys [lmap inst $members {lindex [$inst getLocation] 1}]
+        set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        set ::scan_axis [expr {$width > $height ? 0 : 1}]
         set order [expr {$strip % 2 ? "-decreasing" : "-increasing"}]
         set members [lsort $order -command {apply {{a b} {
-            expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}
+            expr {[lindex [$a getLocation] $::scan_axis] - [lindex [$b getLocation] $::scan_axis]}
         }}} $members]
 
         # A chain never ends on the first stage of a synchroniser

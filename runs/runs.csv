@@ -45,3 +45,6 @@ bc-8-region,beam_cluster,global_place,-6.460,-1757.6,-0.288,not run,not run,8432
 bc-8-region,beam_cluster,place,-2.890,-357.1,-0.280,not run,not run,858146,trial: region released after global placement; not used
 bc-8-free,beam_cluster,global_place,-0.912,-143.5,-0.534,not run,not run,866547,control without the region; bc-7 synthesis; 4 threads
 bc-8-free,beam_cluster,place,0.019,0.000,-0.527,not run,not run,869640,control without the region
+band-1,cpt_top,groute,-1.483,,0.031,3580,not run,,top-9 floorplan on the placed bc-8 cluster (926.40 x 2075.22 um); chains ordered by y; peak 99 at x 2261 um; bc-7 timing views (runs/cpt_top_band.rst)
+band-2,cpt_top,groute,-1.480,,0.030,0,not run,,top-9 floorplan; chains ordered by x
+band-4,cpt_top,groute,-0.794,,0.026,0,not run,,host read-side pins beside the FIFO; chains ordered by x; band 55.8% at global route
