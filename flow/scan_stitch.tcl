@@ -41,6 +41,16 @@ proc flop_input_driven_by_flop {inst} {
     return [expr {$driver ne "" && [[[$driver getInst] getMaster] isSequential]}]
 }
 
+# A flop without a reset has its reset pin tied high
+proc reset_tied {inst} {
+    set net [[$inst findITerm RESET_B] getNet]
+    if {$net eq "NULL"} {
+        return 1
+    }
+    set driver [driver_of $net]
+    return [expr {$driver ne "" && [string match *tie* [[[$driver getInst] getMaster] getName]]}]
+}
+
 proc port_index {name} {
     set index 0
     regexp {\[([0-9]+)\]} $name match index
@@ -101,9 +111,11 @@ foreach {root count} $scan_domains {
             expr {[lindex [$a getLocation] $::scan_axis] - [lindex [$b getLocation] $::scan_axis]}
         }}} $members]
 
-        # A chain never ends on the first stage of a synchroniser
+        # A chain never ends on the first stage of a synchroniser. Nor does it end on a flop
+        # without a reset, so that scan_out stays low while the test-mode resets hold the
+        # chain clear, as it does in the RTL.
         set last [expr {[llength $members] - 1}]
-        while {$last > 0 && [flop_input_driven_by_flop [lindex $members $last]]} {
+        while {$last > 0 && ([flop_input_driven_by_flop [lindex $members $last]] || [reset_tied [lindex $members $last]])} {
             incr last -1
         }
         set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
