@@ -93,3 +93,149 @@ Read from bc-7's placed and final databases:
 
 The next step for the cluster is placement: keep the loop engine's registers and decode
 logic near the SRAM pins that they drive.
+
+Incremental ECO with port buffers (bc-7-inc2 to bc-7-inc4)
+----------------------------------------------------------
+
+These trials started from bc-7's routed database in a scratch folder, with 4 threads, and
+ran the ECO stage by hand:
+
+.. code-block:: text
+
+   OpenROAD 26Q2
+   env LEVEL=beam_cluster OUT=<scratch>/beam_cluster BUILD=<scratch> \
+       SDC_FUNC=constraints/beam_cluster.func.sdc THREADS=4 FLOW_DIR=flow \
+       openroad -no_init -no_splash -exit flow/eco.tcl
+
+The ECO now works as follows:
+
+* A buffer (sg13g2_buf_4, placed just inside the core) is inserted at every port whose net
+  reaches a cell other than a buffer, a delay cell or a diode. Clock ports are left out.
+  The port nets and every cell on them are set dont_touch for the three repairs, so
+  repair_timing can neither remove nor resize a port buffer.
+* ``global_route -start_incremental`` runs ahead of the repair and ``-end_incremental``
+  after it, so only nets on new, resized or moved cells get new guides. Every other net
+  keeps the guides of the routed database.
+* Cells that were neither added nor resized are LOCKED for ``detailed_placement`` and
+  PLACED again after it.
+* Diodes are added only after detailed routing, in up to three rounds as before, with
+  ``-allow_congestion`` at the top.
+
+The port buffers were already missing on bc-7's routed database: sign-off listed 41
+unbuffered ports there, against 35 after the full-reroute ECO. The flow's own count is 42
+on the routed database. Those ports drive flip-flops, a NAND gate or an inverter directly.
+The remaining 72 reach only buffers, hold delay cells or diodes.
+
+Keeping the wires did not work. With every stored guide in place (bc-7-inc2), track
+assignment laid tracks for all nets (409,000 wires, as many as in a full route) and the
+first pass had 126,360 markers a third of the way through. The trial was stopped there.
+In bc-7-inc3 only the 1,848 rerouted nets kept their guides (26,915 guides), and 690 of
+those nets were on SRAM pins. Track assignment then took 20,000 wires, yet the first pass
+again ended with markers everywhere:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 482643.
+   Viol/Layer      Metal1   Via1 Metal2   Via2 Metal3   Via3 Metal4   Via4 Metal5
+   Min Area             0      0 134560      0  27793      0   7765      0    215
+   Short                0      2   9790      9 155342      3  70216      6  51789
+
+We take the markers to come from the wires that the router read back: 1,848 routed nets
+cannot account for them, and a full route of the same block starts at 16,715. bc-7-inc
+stopped at the same point (465,479). The diagonal segments that the router reads at the
+SRAM pins (DRT-1010) point the same way. We did not find where the read-back goes wrong.
+
+bc-7-inc4 is the flow's ECO now. It keeps the guides and takes up every wire, so the
+detailed router follows the same corridors as in bc-7's route.
+The repair found 176 slew and 8 fanout violations on the extraction, inserted 52 buffers
+and resized 93 cells. repair_timing resized 114 more and swapped pins on 58 (its own
+estimate ended at +0.011 ns), and hold repair added 158 delay cells. Together with the 42
+port buffers, 439 cells were added, resized or moved. The routed result has 0 markers and
+0 antenna violations after two diode rounds (40 diodes, then 1).
+
+Figures from the flow's extraction, each read in a fresh session on the database named
+(capacitance x1.12 at slow and x0.88 at fast, limits as in the flow):
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - setup WNS (ns)
+     - setup TNS (ns)
+     - hold WNS (ns)
+     - unbuffered ports
+     - slew pins over 1.0 ns, slow
+     - capacitance pins over
+     - fanout pins over
+   * - bc-7 route
+     - -0.846
+     - -35.28
+     - -0.037
+     - 42
+     - 404
+     - 1
+     - 9
+   * - bc-7-inc4 final
+     - -0.813
+     - -44.20
+     - +0.016
+     - 0
+     - 78
+     - 0
+     - 2
+
+The stage took 66 minutes of wall time on 4 threads and peaked at 5.6 GB. Three detailed
+routes took most of it, and each began with 4.5 to 5.5 minutes of pin access. The first
+detailed route went from 16,715 markers to 0 in five passes.
+
+What failed or was not checked:
+
+* The setup miss remains. The ECO gains 0.033 ns of WNS on the routed database and loses
+  8.9 ns of TNS, so the next step for setup is still the placement of the loop engine.
+* The stage's own report at its end read -1.658 ns and -548.7 ns TNS, against -0.813 ns
+  read from the written database in a fresh session. The full-reroute ECO's log shows the
+  same gap (-2.599 ns against sign-off's -0.968 ns). The second extraction in one session
+  is not to be trusted.
+* The top was not run with this script.
+* The SRAM data inputs still break their slew limit (see below).
+
+Sign-off's slack and electrical groups on the bc-7-inc4 database, against the routed
+database and the full-reroute ECO of bc-7:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - setup WNS, slow (ns)
+     - failing endpoints
+     - slew pins over, slow
+     - capacitance pins over, slow
+     - unbuffered ports
+   * - bc-7 route
+     - -0.666
+     - 63
+     - 44
+     - 1
+     - 41
+   * - bc-7 final (full reroute)
+     - -0.968
+     - 168
+     - 28
+     - 1
+     - 35
+   * - bc-7-inc4 final
+     - -0.643
+     - 110
+     - 24
+     - 0
+     - 0
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.64278 ns (at least 0), u_engine/dump_sel[0]$_DFFE_PN0P_/Q
+        to u_engine/u_mult/a_q[8]$_DFFE_PN0P_/D; 110 of 15317 endpoints miss, by 16.71 ns in all
+   fail slew/func/slow_1p08V_125C: 24 pins over; worst u_loopstate/u_macro/A_DIN[18] 1.131 ns (at most 0.5952)
+
+Hold, capacitance, fanout and the port buffers pass at every corner, and so does the
+routing check (6 of 6). DRC, LVS, antennas, IR drop and gate-level simulation were not run
+on this database.
