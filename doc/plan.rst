@@ -245,6 +245,19 @@ Skew stays within 0.6 ns per domain, apart from scheduled offsets. The top's reg
 balanced to the clusters' registers, taking each cluster's internal latency from its timing view.
 Registers on port paths stay close to the mean arrival, so no offset is scheduled on them.
 
+Shift-mode balance
+~~~~~~~~~~~~~~~~~~
+
+In shift every domain takes ``clk_scan`` through its clock mux, so the ADC, host and core
+registers of the top meet as one clock. The ADC and host trees are far shorter than the core's
+trunk and clusters: at run top-9 the ADC FIFO's registers clocked 1.7 ns ahead of the core's
+mean, which failed shift hold by 2.1 ns and the 1.2 ns port skew of ``clk_scan``. The top's
+tree stage puts delay cells ahead of the ``clk_scan`` input of the ADC and host muxes until each
+domain's mean meets the core's, measured at slow. The functional clocks never pass through
+them. On top-9's placement it took ten cells and left the ADC and host means 0.033 and 0.030 ns
+after the core's (estimates). Hold is then repaired in shift as well, after the functional
+repair, with ``scan_en`` left free.
+
 Scheduled offsets
 ~~~~~~~~~~~~~~~~~
 
@@ -296,7 +309,10 @@ a clock-to-output of about 0.40 ns at slow and 0.17 ns at fast.
   slack is 7.27 - 0.22 - 5.73 - 0.35 = 0.97 ns without the offset and 1.87 ns with it.
 
 The two-port FIFO is slower (5.25 to 5.57 ns), but it is read on its B port in ``clk_host``,
-which has 20 ns, so its clocks are early only for input hold. The early clock turns about 150
+which has 20 ns, so its clocks are early only for input hold. Its ``B_CLK`` now stands in the
+schedule at 0.00 ns against the host registers' mean: the tree builder put the macro 0.77 ns
+ahead of them (run top-9), which broke the 0.6 ns skew of ``clk_host``, and the read port needs
+no early clock. On top-9's tree the skew stage brought it to +0.006 ns at both corners. The early clock turns about 150
 SRAM input pins per cluster from hold-buffer work into positive slack at both corners, which
 keeps the hold-buffer area well inside its budget.
 
@@ -389,6 +405,42 @@ The epoch strobe and the sample bus reach all four clusters in the same cycle.
 Hold buffers stay under 8% of the standard-cell area of each level at the fast corner. At the
 estimates below that is 0.08 x 595,000 = 47,600 um2 in a cluster and 0.08 x 252,000 =
 20,200 um2 at the top.
+
+Parasitic estimates
+~~~~~~~~~~~~~~~~~~~
+
+Before routing the flow estimates each wire from per-layer resistance and capacitance. The
+platform's figures read Metal5 capacitance at 42% of what sign-off extracts, and at run bc-6
+the flow's global-route estimate showed +0.025 ns where sign-off read -1.142 ns. The figures
+are now fitted by least squares to sign-off's slow-corner extraction (the kit's rules, with
+capacitance scaled by 1.12) of each level's last routed layout, net by net, from each net's
+routed length on every layer and its via count.
+
+.. list-table:: Fitted wire figures, slow corner (cluster from run bc-7, top from run top-9)
+   :header-rows: 1
+
+   * - layer
+     - cluster (ohm/um, fF/um)
+     - top (ohm/um, fF/um)
+   * - Metal2
+     - 0.575, 0.176
+     - 0.521, 0.196
+   * - Metal3
+     - 0.473, 0.176
+     - 0.442, 0.205
+   * - Metal4
+     - 0.456, 0.184
+     - 0.500, 0.175
+   * - Metal5
+     - 0.469, 0.204
+     - 0.445, 0.244
+   * - via cut
+     - 18.3 ohm
+     - 18.7 ohm
+
+The resistances agree with the technology LEF's sheet figures within 12%, and a via cut with
+its 20 ohm. The fit misses the total capacitance by 12% net by net. The fast corner takes the
+same figures with capacitance scaled by 0.88 / 1.12, as sign-off's extraction does.
 
 Floorplan
 ---------
@@ -489,6 +541,13 @@ west. That leaves 780 - 118.8 - 64.4 = 597 um between the strips for the loop en
 NCO rings and port registers fill the northern 890 um next to the pins, so data flows from north
 to south. The broadcast sample bus meets only the northern part and never has to cross a strip,
 whose Metal1 to Metal4 are blocked.
+
+Placement finds this arrangement without a region. At run bc-8-free the loop engine filled the
+strip between the SRAM columns, the NCO rings lay above it and the lanes and dump registers to
+the north. A region that held the engine to the strip made placement worse (placed WNS -2.890
+against +0.019 ns), because it spread the engine over the whole strip at the placer's uniform
+density. Every switching SRAM input is driven by a buffer beside its pin, since the SRAMs allow
+0.595 ns edges at slow and a long net into ``A_DIN`` reached 1.0 ns at run bc-7.
 
 In the top band the three SRAMs line the north edge in R0 with their pins facing south into the
 logic. The sample bus, configuration bus and measurement ports run along the band and cross no
@@ -637,6 +696,13 @@ Every flop is a scan flop. Chains are stitched after synthesis.
 * No chain crosses a domain, so no lockup latch is needed.
 * No chain ends on a synchroniser's first stage. That flop captures an asynchronous value, which
   would reach ``scan_out`` with no stage to settle in.
+* No chain ends on a flop without a reset, so ``scan_out`` stays low while the test-mode resets
+  hold the chains clear, as it does in the RTL. At run top-9 chain 16 ended on an ADC FIFO
+  storage flop, and the bench's shift run under reset failed on the routed netlist.
+* Each chain runs along the longer side of its strip of flops: south to north in a cluster's
+  tall strips, west to east in the top's band. Ordered by y, the band's chains crossed the
+  band at nearly every link, and global routing overflowed at the second table (runs band-1
+  to band-4 in the run table).
 
 The chain numbering at the top ports is given in *Pennywort-CPT interface*, Top level ports.
 
@@ -749,3 +815,10 @@ The figures take the cluster's routed cell area (968,833 um2, sign-off's figure 
 and the top's cell area at global route (310,725 um2, a flow estimate), each with its SRAMs.
 The top band of top-7 is already sized for 56% after growth. Band heights are from the
 clusters' north edge to the core's, halos included. The next floorplan applies the cluster's growth the same way.
+
+The locked limits now hold this outline as the largest die of each level (2,020,100 um2 for the
+cluster, 9,406,800 um2 for the top). The floorplan sizes each core from its own synthesis with
+the measured growth (19% for the cluster's cells, 29% for the top's) and keeps the frozen
+outline only where the derived one would be larger. With register-free modules flattened before
+mapping (run bc-7-syn1), the cluster synthesises to 767,591 um2 of cells and its derived die is
+926.40 x 2,075.22 um (1,922,482 um2, run bc-8).
