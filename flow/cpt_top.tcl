@@ -4,6 +4,11 @@ set sram_macros {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 set hard_blocks {beam_cluster}
 set clusters {u_cluster0 u_cluster1 u_cluster2 u_cluster3}
 
+# SYNTHESIS
+# The interpolator's two prefix adders keep their own hierarchy. Merged into the interpolator,
+# ABC mapped the Doppler difference as a 60-stage chain, 3.9 ns over at global route (run top-10).
+set keep_modules {prefix_adder*}
+
 # FLOORPLAN
 set utilisation 0.56
 set utilisation_target 0.56

@@ -44,6 +44,11 @@ set kept [list =t:*DFF* %m =t:sg13g2_* %m]
 foreach macro [concat $kit_srams $hard_blocks] {
     lappend kept =t:$macro %m
 }
+if {[info exists keep_modules]} {
+    foreach module $keep_modules {
+        lappend kept $module
+    }
+}
 setattr -mod -set keep_hierarchy 1 {*}$kept
 for {set depth 0} {$depth < 8} {incr depth} {   ;# deeper than either level's hierarchy
     setattr -mod -set keep_hierarchy 1 =A:keep_hierarchy %C %m
