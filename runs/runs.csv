@@ -48,3 +48,9 @@ bc-8-free,beam_cluster,place,0.019,0.000,-0.527,not run,not run,869640,control w
 band-1,cpt_top,groute,-1.483,,0.031,3580,not run,,top-9 floorplan on the placed bc-8 cluster (926.40 x 2075.22 um); chains ordered by y; peak 99 at x 2261 um; bc-7 timing views (runs/cpt_top_band.rst)
 band-2,cpt_top,groute,-1.480,,0.030,0,not run,,top-9 floorplan; chains ordered by x
 band-4,cpt_top,groute,-0.794,,0.026,0,not run,,host read-side pins beside the FIFO; chains ordered by x; band 55.8% at global route
+bc-8,beam_cluster,global_place,-0.780,-159.3,-0.552,not run,not run,834693,register-free modules flattened (39431 cells); fitted wire RC; derived die 926.40 x 2075.22 um; 8 threads
+bc-8,beam_cluster,place,0.042,0.000,-0.546,not run,not run,836680,
+bc-8,beam_cluster,repair,-0.258,-1.552,0.024,not run,not run,938778,131 SRAM input buffers beside their pins
+bc-8,beam_cluster,groute,-0.300,-1.856,0.030,0,not run,940422,flow estimate; worst path a recovery check on the reset tree
+bc-8,beam_cluster,route,-0.425,-3.456,-0.073,0,0,,flow extraction (kit rules x1.12/x0.88) at the start of the ECO
+top-10,cpt_top,groute,-3.887,-71.96,0.030,0,not run,319128,stopped: u_dyn_interp prefix adder merged by synthesis and mapped as a 60-stage chain (u_dyn_interp/beam[4] to doppler_step[31]); shift balance 13 delay cells; 87 shift hold buffers
