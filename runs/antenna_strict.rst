@@ -76,3 +76,29 @@ Not checked
 The SRAM's internal connection from pin to gate was not traced. The run did not use the kit's
 own deck, so these markers are not a sign-off result. Sign-off's ``antenna`` check passed on
 both layouts (runs top-9 and bc-7).
+
+Run bc-8
+--------
+
+The cluster's GDS of run bc-8, where every switching SRAM input is driven by a buffer beside
+its pin, went through the same stricter deck on one thread. It reported 18 markers
+on two nets, each repeated on the layers above the one that sets it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate (um)
+     - ratios
+     - total
+     - verdict
+   * - 137.90, 1,766.07
+     - Metal3 196.6, Metal1 3.9, Metal2 2.1
+     - 202.6
+     - may stand
+   * - 472.18, 709.31
+     - Metal4 160.9, Metal3 37.2, Metal1 2.4
+     - 201.5
+     - may stand
+
+No net is over 220, against one at 224.3 beside the history SRAM's address pins at run bc-7.
+The top's GDS of the new run has not been through this deck.
