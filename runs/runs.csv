@@ -54,3 +54,11 @@ bc-8,beam_cluster,repair,-0.258,-1.552,0.024,not run,not run,938778,131 SRAM inp
 bc-8,beam_cluster,groute,-0.300,-1.856,0.030,0,not run,940422,flow estimate; worst path a recovery check on the reset tree
 bc-8,beam_cluster,route,-0.425,-3.456,-0.073,0,0,,flow extraction (kit rules x1.12/x0.88) at the start of the ECO
 top-10,cpt_top,groute,-3.887,-71.96,0.030,0,not run,319128,stopped: u_dyn_interp prefix adder merged by synthesis and mapped as a 60-stage chain (u_dyn_interp/beam[4] to doppler_step[31]); shift balance 13 delay cells; 87 shift hold buffers
+bc-8,beam_cluster,eco,-0.866,-35.61,0.036,0,0,944823,sign-off whole run: setup misses through one ECO buffer on 333 fF (fanout24191); slews met; ports buffered; crossings fail (chain 2 ends on the reset synchroniser's first stage); DRC LVS antenna gatesim mutants IR pass (runs/beam_cluster_bc8.rst)
+bc-8-eco2,beam_cluster,eco,-0.727,-31.76,0.055,,,,trial: a second ECO round on bc-8's final database; every electrical limit met; sign-off slack and electrical only; not used
+top-11,cpt_top,place,-0.276,-4.700,-0.555,not run,not run,276081,prefix adders kept whole; host read side beside the FIFO; chains along the band; die 3785.76 x 2381.40 um; 8 threads
+top-11,cpt_top,repair,-0.373,-7.606,0.026,not run,not run,307026,163 chained repair buffers removed; shift balance 15 delay cells; shift hold repair 144 buffers
+top-11,cpt_top,groute,-0.391,-8.154,0.031,0,not run,311941,flow estimate
+top-11,cpt_top,route,-0.302,-6.034,-0.010,0,0,,flow extraction at the start of the ECO
+top-11,cpt_top,eco,-0.072,-0.487,-0.275,0,0,313401,sign-off whole run: func setup -0.072 ns (interpolator multiplier); shift hold -0.275 ns from scan_in[16] and adc_i; clocks gatesim DRC LVS antenna IR pass; power 208.25 mW
+top-11-shift-eco,cpt_top,eco,-0.524,,0.007,,,,trial: the ECO run again on top-11's final database with the shift constraints; shift hold met; func setup worse (u_dyn_interp/capture1 to rate_step); one capacitance pin at 315 fF; not used
