@@ -695,7 +695,9 @@ Every flop is a scan flop. Chains are stitched after synthesis.
   on ``clk_core``.
 * No chain crosses a domain, so no lockup latch is needed.
 * No chain ends on a synchroniser's first stage. That flop captures an asynchronous value, which
-  would reach ``scan_out`` with no stage to settle in.
+  would reach ``scan_out`` with no stage to settle in. A reset synchroniser's first stage has its
+  D tied high, and the stitching step takes such a flop for a first stage too: at runs bc-8 and
+  top-11 chains 2 and 16 ended on one, and crossings failed.
 * No chain ends on a flop without a reset, so ``scan_out`` stays low while the test-mode resets
   hold the chains clear, as it does in the RTL. At run top-9 chain 16 ended on an ADC FIFO
   storage flop, and the bench's shift run under reset failed on the routed netlist.

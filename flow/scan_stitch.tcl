@@ -32,13 +32,19 @@ proc clock_root {net} {
     error "clock root of [$net getName] not found"
 }
 
+# A synchroniser's first stage takes its D from a port or another flop, or, in a reset
+# synchroniser, from a tie cell
 proc flop_input_driven_by_flop {inst} {
     set net [[$inst findITerm D] getNet]
     if {[llength [$net getBTerms]]} {
         return 1
     }
     set driver [driver_of $net]
-    return [expr {$driver ne "" && [[[$driver getInst] getMaster] isSequential]}]
+    if {$driver eq ""} {
+        return 0
+    }
+    set master [[$driver getInst] getMaster]
+    return [expr {[$master isSequential] || [string match *tie* [$master getName]]}]
 }
 
 # A flop without a reset has its reset pin tied high
