@@ -10,10 +10,10 @@ top's timing and layout are built from them and a flat check of the chip needs t
 Status
 ------
 
-The cluster is routed (run bc-7) and its views come from that final database. The top is
-not yet routed with the routed cluster's views, so its own views, its latency figures and the
-latency through the hierarchy are not measured. Neither level is signed off (the README gives
-the open items).
+Both levels are routed: the cluster in run bc-8, and the top in run top-11 on bc-8's views.
+The latency figures below are sign-off's for those runs. The hand-off views of these runs have
+not been built or read back yet. Neither level is signed off (the README gives the open
+items).
 
 Views
 -----
@@ -206,20 +206,20 @@ placement. The script fails on a database without a clock tree
      - mean latency at fast (ns)
    * - ``cpt_top``
      - ``clk_core``
-     - not measured yet
-     - not measured yet
+     - 3.800 (sign-off's mean arrival, run top-11)
+     - 1.645 (sign-off's mean arrival, run top-11)
    * - ``cpt_top``
      - ``clk_adc``
-     - not measured yet
-     - not measured yet
+     - 1.271 (sign-off's mean arrival, run top-11)
+     - 0.544 (sign-off's mean arrival, run top-11)
    * - ``cpt_top``
      - ``clk_host``
-     - not measured yet
-     - not measured yet
+     - 1.464 (sign-off's mean arrival, run top-11)
+     - 0.644 (sign-off's mean arrival, run top-11)
    * - ``beam_cluster``
      - ``clk_core``
-     - 1.974 (sign-off's mean arrival, run bc-7)
-     - 0.826 (sign-off's mean arrival, run bc-7)
+     - 2.119 (sign-off's mean arrival, run bc-8)
+     - 0.897 (sign-off's mean arrival, run bc-8)
 
 The top's tree balances its own registers to the clusters' registers, so the top's mean
 ``clk_core`` latency also stands for the cluster registers behind it. The limits and the 4.3 ns
