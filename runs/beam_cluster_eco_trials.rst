@@ -239,3 +239,14 @@ database and the full-reroute ECO of bc-7:
 Hold, capacitance, fanout and the port buffers pass at every corner, and so does the
 routing check (6 of 6). DRC, LVS, antennas, IR drop and gate-level simulation were not run
 on this database.
+
+SRAM pins and the routing grid
+------------------------------
+
+The kit's SRAM signal pins are 0.26 um squares on Metal2 at pitches of 0.51, 0.855, 0.865 and
+5.61 um along the macro's edge, so no origin puts all of them on the 0.42 um and 0.48 um
+tracks. Over every offset, at most 225 of the 346 pins of RM_IHPSG13_1P_256x64_c2_bm_bist have
+a 0.42 um track through them (196 at 0.48 um), and 248 of the 372 of
+RM_IHPSG13_2P_256x32_c2_bm_bist (220). The SRAMs were therefore not moved to a new origin, and
+the ECO no longer keeps any wire, so the off-grid ends that stopped the incremental trials
+(DRT-1010) are taken up with the rest.
