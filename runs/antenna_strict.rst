@@ -102,3 +102,20 @@ on two nets, each repeated on the layers above the one that sets it:
 
 No net is over 220, against one at 224.3 beside the history SRAM's address pins at run bc-7.
 The top's GDS of the new run has not been through this deck.
+
+Run top-11
+----------
+
+The top's GDS of run top-11 (with bc-8's clusters) went through the same deck. It repeats the
+cluster's two nets in each cluster, and adds one net of the top's own that is far over the ratio:
+
+.. code-block:: text
+
+   Ant.b_Metal4 .. Ant.b_TopMetal2   worst sum 514.2   (Metal4 410.1, Metal2 80.4, Metal3 23.0)
+   gate at 827.72, 2,367.16 um: port_buffer11546 (sg13g2_buf_4) A, net port_net11542
+
+The net runs from ``u_cluster0``'s ``scan_out[1]`` pin on the cluster's north edge up through
+the band to the buffer that the ECO put beside the ``scan_out[1]`` port. The diodes that the
+flow places beside gates that a cluster drives come before global routing, and the ECO's port
+buffers come later, so this gate has none. The ECO must give such a buffer its diode; until
+then the miss stands.

@@ -45,7 +45,7 @@ checks ran on the same layouts with sign-off's parasitics.
 | grid current density | technology LEF DC limits | worst Metal1 rail 14% of its limit | worst Metal1 rail 24% of its limit | own check |
 | DRC | clean | clean | clean | signoff drc |
 | LVS, antennas, routing | clean | clean | clean (cluster inputs not judged: the abstract has no antenna values) | signoff |
-| stricter antenna deck | ratio 220 may stand | worst 202.6, none over 220 | not run on top-11 | `runs/antenna_strict.rst` |
+| stricter antenna deck | ratio 220 may stand | worst 202.6, none over 220 | one net at 514.2 (an ECO port buffer driven by a cluster output, no diode) | `runs/antenna_strict.rst` |
 | gate-level simulation | bench passes | pass | pass | signoff gatesim |
 | crossings | every crossing listed and synchronised | fail: chain 2 ends on the reset synchroniser's first stage | fail: chain 16 likewise; the reset into the cluster pins cannot be followed (own check `check-reset-entry` passes) | signoff crossings |
 | scan shift through every chain | no mismatch | 4 chains shift, but chain 2 ends on a synchroniser's first stage (fail) | 20 chains shift, but chains 2, 6, 10, 14 and 16 end on a synchroniser's first stage (fail) | own check |
