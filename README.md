@@ -113,5 +113,7 @@ Each is in `signoff/pending` with its figure.
   0.768 ns at the top at slow, the cluster's accumulator offset spreads 0.12 ns around its
   +0.55 ns mean, flat timing carries the cluster's setup miss and the top's shift hold, and the
   scan-shift check rejects the chains that end on a reset synchroniser.
+- The kit's stricter antenna deck finds one net at 514.2 at the top, where a port buffer that
+  the ECO adds takes a cluster output with no diode (`runs/antenna_strict.rst`).
 - `signoff` is not signed off at either level; `runs/signoff.csv` holds both levels' figures of
   runs bc-8 and top-11.
