@@ -41,9 +41,11 @@ foreach inst [$block getInsts] {
 }
 
 # GROWTH AFTER SYNTHESIS
-# Scan, the clock tree and repair grew the cluster's cells by 19% to the routed run bc-7, and
-# the top's by 29% to global route (run top-7), so each core is sized for 56% after growth.
-set growth [dict create beam_cluster 1.19 cpt_top 1.29]
+# Scan, the clock tree and repair grew the cluster's cells by 23% from synthesis to the ECO
+# of run bc-8 (767,591 to 944,823 um2; 19% at bc-7, before register-free modules were
+# flattened), and the top's by 29% to global route (run top-7), so each core is sized for 56%
+# after growth.
+set growth [dict create beam_cluster 1.23 cpt_top 1.29]
 set core_area [expr {($cell_area * [dict get $growth $level] + $macro_area) / $utilisation}]
 
 # OUTLINE
