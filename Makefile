@@ -37,10 +37,10 @@ SDC_cpt_top := constraints/cpt_top.func.sdc
 # An STA warning about an object that matches nothing stops the stage.
 UNMATCHED := \[WARNING STA-[0-9]+\] .*( not found\.|no valid objects)
 
-# run_openroad level stage script
+# run_openroad level stage script [environment]
 define run_openroad
 	mkdir -p $(BUILD)/$(1)/stamps
-	LEVEL=$(1) OUT=$(BUILD)/$(1) SDC_FUNC=$(SDC_$(1)) SDC_SHIFT=constraints/$(1).shift.sdc $(OPENROAD) $(3) 2>&1 | tee $(BUILD)/$(1)/$(2).log
+	LEVEL=$(1) OUT=$(BUILD)/$(1) SDC_FUNC=$(SDC_$(1)) SDC_SHIFT=constraints/$(1).shift.sdc $(4) $(OPENROAD) $(3) 2>&1 | tee $(BUILD)/$(1)/$(2).log
 	! grep -E '$(UNMATCHED)' $(BUILD)/$(1)/$(2).log
 endef
 
@@ -132,7 +132,8 @@ $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v: $$(call s
 
 $$(call stamp,$(1),eco): $$(call stamp,$(1),route)
 	rm -f $(BUILD)/$(1)/stamps/eco.*
-	$$(call run_openroad,$(1),eco,flow/eco.tcl)
+	$$(call run_openroad,$(1),eco,flow/eco.tcl,ECO_ROUND=1)
+	$$(call run_openroad,$(1),eco2,flow/eco.tcl,ECO_ROUND=2)
 	touch $$@
 
 eco-$(1): $$(call stamp,$(1),eco)
@@ -252,20 +253,31 @@ all: views
 
 # SIGN-OFF
 # Each level is built to GDS, signed off, and then held to the project's own checks.
-# Every step runs, and the target fails at the end if any of them failed.
+# Every step runs, and the target fails at the end if any of them failed. Each level's run
+# leaves its exit status, so that with -j2 the cluster is signed off while the top is built.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_JOBS ?= 6
+SIGNOFF_FLAGS ?=
 OWN_CHECKS := own-checks-timing own-checks-geometry scan-shift scan-shift-fails \
     four-state four-state-fails check-gds-fails check-clock-latency-fails check-reset-entry check-reset-entry-fails \
     gate-reset gate-reset-fails
 
-signoff: gds-beam_cluster abstract-beam_cluster gds-cpt_top
+signoff-beam_cluster: gds-beam_cluster abstract-beam_cluster
+signoff-cpt_top: gds-cpt_top signoff-beam_cluster
+$(LEVELS:%=signoff-%):
+	mkdir -p $(BUILD)/signoff
+	rm -f $(BUILD)/signoff/$(@:signoff-%=%).status
+	signoff run signoff/$(@:signoff-%=%).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
+	    echo $$? > $(BUILD)/signoff/$(@:signoff-%=%).status
+
+signoff: $(LEVELS:%=signoff-%)
 	status=0; \
 	for level in $(LEVELS); do \
-	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) || status=1; \
+	    test "$$(cat $(BUILD)/signoff/$$level.status)" = 0 || { echo "signoff of $$level failed"; status=1; }; \
 	done; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; \
 	done; \
 	exit $$status
 
-.PHONY: all signoff abstract-beam_cluster place ci ci-function ci-flow check-floorplan-ci check-floorplan-fails early-ci four-state four-state-fails
+.PHONY: all signoff $(LEVELS:%=signoff-%) abstract-beam_cluster place ci ci-function ci-flow check-floorplan-ci check-floorplan-fails early-ci four-state four-state-fails

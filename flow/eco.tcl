@@ -1,5 +1,13 @@
 source $::env(FLOW_DIR)/corners.tcl
-read_db $out/route.odb
+
+# ROUNDS
+# The ECO runs twice, each round in a session of its own. Round 1 repairs the routed
+# database and writes eco1.odb; round 2 extracts that afresh and repairs what round 1 left,
+# since round 1 sizes its new cells on nets that have no wires yet, and writes the final
+# database. Round 2 changes nothing when the extraction shows no miss.
+set eco_round $::env(ECO_ROUND)
+set source [dict get {1 route.odb 2 eco1.odb} $eco_round]
+read_db $out/$source
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 source $::env(FLOW_DIR)/flow_limits.tcl
@@ -22,8 +30,12 @@ read_spef -corner fast $out/eco_fast.spef
 report_worst_slack -max -digits 3
 report_tns -digits 3
 report_worst_slack -min -digits 3
-
-remove_fillers
+set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/eco$eco_round.electrical.rpt
+set electrical [regexp -all {VIOLATED} [exec cat $out/eco$eco_round.electrical.rpt]]
+puts [format "eco round %d on %s: setup %.3f ns, hold %.3f ns, %d electrical violations" \
+    $eco_round $source $setup_wns $hold_wns $electrical]
 
 # PORT BUFFERS
 # Sign-off wants a buffer between every switching port and its logic. Delay cells count
@@ -66,7 +78,20 @@ foreach bterm [$block getBTerms] {
     if {[$bterm getName] in $clock_ports || [llength [$net getITerms]] == 0} continue
     lappend ports $bterm
 }
-puts "unbuffered ports before [llength [unbuffered_ports $ports]]"
+set unbuffered [llength [unbuffered_ports $ports]]
+puts "unbuffered ports before $unbuffered"
+
+proc write_final {out} {
+    write_db $out/final.odb
+    write_def $out/final.def
+    write_verilog $out/final.v
+}
+if {$eco_round == 2 && $setup_wns >= 0 && $hold_wns >= 0 && $electrical == 0 && $unbuffered == 0} {
+    puts "eco round 2: nothing to repair"
+    write_final $out
+    exit
+}
+remove_fillers
 
 # PLACEMENT BEFORE THE ECO
 set placed [dict create]
@@ -85,6 +110,93 @@ foreach {layers adjustment} [dict get $routing_adjustments $level] {
 }
 set_routing_layers -signal $min_layer-$max_layer -clock Metal3-$max_layer
 global_route -start_incremental
+
+# SHIFT BALANCE (levels with clock muxes)
+# In shift each domain takes clk_scan through its clock mux, and the clock tree stage
+# balances the domains on placement estimates. Routed, the ADC and host registers landed
+# 0.46 and 0.32 ns after the core's at slow (run top-11, sign-off's parasitics), and the
+# port budgets count from the mean of all registers, so shift hold failed by 0.275 ns from
+# scan_in[16] and adc_i into the ADC registers. Here the delay cells ahead of each mux's
+# clk_scan input are resized on the extracted parasitics until each domain's shift mean lies
+# within 0.1 ns of the core registers'. The shift clock is probed on the port while the muxes
+# stay in functional mode, so a domain's shift mean is its functional mean moved by the
+# difference of the two clocks' arrivals at its mux. The functional clocks never pass
+# through these cells.
+set shift_muxes {clk_core u_clkmux_core/u_mux clk_adc u_clkmux_adc/u_mux clk_host u_clkmux_host/u_mux}
+if {[$block findInst u_clkmux_adc/u_mux] ne "NULL"} {
+    create_clock -name shift_probe -period 40.0 [get_ports clk_scan]
+    set_propagated_clock [get_clocks shift_probe]
+    proc arrival_at {pin_name clock} {
+        set times [dict get [::clock_arrival::at_vertex [lindex [[get_pins $pin_name] vertices] 0] rise] $clock]
+        return [expr {[lindex [dict values $times] 0] * 1e9}]
+    }
+    proc shift_means {muxes} {
+        sta::delays_invalid
+        set registers [::clock_arrival::latencies [::clock_arrival::macros]]
+        set means [dict create]
+        foreach {clock mux} $muxes {
+            set times [lmap corners [dict values [dict get $registers $clock]] {
+                expr {[lindex [dict values $corners] 0] * 1e9}
+            }]
+            dict set means $clock [expr {[tcl::mathop::+ {*}$times] / [llength $times] \
+                - [arrival_at $mux/A0 $clock] + [arrival_at $mux/A1 shift_probe]}]
+        }
+        return $means
+    }
+    # The delay cells that feed a mux's clk_scan input, nearest the mux first
+    proc shift_chain {block mux} {
+        set chain {}
+        set net [[[$block findInst $mux] findITerm A1] getNet]
+        while {1} {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq "" || ![string match *shift_delay_* [$driver getName]]} break
+            lappend chain $driver
+            set net [[$driver findITerm A] getNet]
+        }
+        return $chain
+    }
+    # Slow-corner delays into a buf_16 input, as the clock tree stage uses them
+    set delay_cells {sg13g2_dlygate4sd3_1 0.56 sg13g2_dlygate4sd2_1 0.29 sg13g2_dlygate4sd1_1 0.20 sg13g2_buf_2 0.10}
+    for {set step 0} {$step < 12} {incr step} {
+        set means [shift_means $shift_muxes]
+        set resized 0
+        foreach {clock mux} [lrange $shift_muxes 2 end] {
+            set late [expr {[dict get $means $clock] - [dict get $means clk_core]}]
+            if {abs($late) <= 0.1} continue
+            # The one resize whose change comes nearest the error without passing it by
+            # more than 0.03 ns
+            set best ""
+            foreach inst [shift_chain $block $mux] {
+                set delay [dict get $delay_cells [[$inst getMaster] getName]]
+                dict for {candidate candidate_delay} $delay_cells {
+                    set change [expr {$delay - $candidate_delay}]
+                    if {$change * $late <= 0 || abs($change) > abs($late) + 0.03} continue
+                    if {$best eq "" || abs($change) > abs([lindex $best 2])} {
+                        set best [list $inst $candidate $change]
+                    }
+                }
+            }
+            if {$best eq ""} {
+                puts [format "shift: %s %.3f ns from the core's mean, and no resize fits" $clock $late]
+                continue
+            }
+            lassign $best inst candidate change
+            puts [format "shift: %s %.3f ns from the core's mean; %s to %s" $clock $late [$inst getName] $candidate]
+            replace_cell [$inst getName] $candidate
+            incr resized
+        }
+        if {!$resized} break
+    }
+    dict for {clock time} [shift_means $shift_muxes] {
+        puts [format "shift: %s registers at %.3f ns mean, slow" $clock $time]
+    }
+    delete_clock [get_clocks shift_probe]
+}
 
 # Buffers are placed just inside the core from their port
 set core [$block getCoreArea]
@@ -125,11 +237,74 @@ set_dont_touch $held_nets
 set_dont_touch $held_cells
 
 # REPAIR
+# A net that the repair creates has no wires and no parasitics until it is routed, so the
+# repair sees only its pins' capacitance. At run bc-8 it put a one-drive buffer on the step
+# register's fan-out that drove 333 fF once routed (1.6 ns, the worst path), and a second
+# round put another on 272 fF (run bc-8-eco2). The ECO's repair uses no one-drive buffer
+# or inverter.
+set_dont_use {sg13g2_buf_1 sg13g2_inv_1}
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -skip_last_gasp
 repair_timing -hold -hold_margin 0.03 -allow_setup_violations
 unset_dont_touch $held_nets
 unset_dont_touch $held_cells
+
+# DIODES AT HARDENED BLOCKS
+# A hardened block's abstract has no antenna values, so the top's global route stage puts
+# a diode beside each block input and each gate that a block output drives. A cell that
+# this ECO puts on such a net had none: at run top-11 a port buffer fed by
+# u_cluster0/scan_out[1] read an antenna ratio of 514.2 on the kit's stricter deck. Each
+# block input and each gate on a block output's net gets a diode within 25 um, unless one
+# is there already. The block's halo keeps the diodes at its inputs 15 um from the pins.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diode_pin [lindex [lmap mterm [$diode_master getMTerms] {
+    expr {[$mterm getSigType] eq "SIGNAL" ? [$mterm getName] : [continue]}
+}] 0]
+set eco_diodes 0
+proc diode_near {net x y} {
+    set reach [expr {25 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getType] ne "CORE_ANTENNACELL"} continue
+        lassign [$inst getLocation] dx dy
+        if {abs($dx - $x) + abs($dy - $y) <= $reach} {
+            return 1
+        }
+    }
+    return 0
+}
+proc add_diode {net x y} {
+    global block diode_master diode_pin eco_diodes
+    set inst [odb::dbInst_create $block $diode_master "eco_diode_$eco_diodes"]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm $diode_pin] connect $net
+    incr eco_diodes
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $hard_blocks} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+        if {[$iterm isInputSignal]} {
+            set box [$iterm getBBox]
+            if {![diode_near $net [$box xMin] [$box yMax]]} {
+                add_diode $net [$box xMin] [$box yMax]
+            }
+        } elseif {[$iterm isOutputSignal]} {
+            foreach sink [$net getITerms] {
+                set sink_inst [$sink getInst]
+                if {![$sink isInputSignal] || [[$sink_inst getMaster] isBlock]
+                        || [[$sink_inst getMaster] getType] eq "CORE_ANTENNACELL"} continue
+                lassign [$sink_inst getLocation] x y
+                if {![diode_near $net $x $y]} {
+                    add_diode $net $x $y
+                }
+            }
+        }
+    }
+}
+puts "$eco_diodes diodes added at hardened blocks"
 
 # LEGALISATION
 # Only new and resized cells may move, so every other net keeps its guides.
@@ -199,20 +374,11 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 global_connect
 
-write_db $out/final.odb
-write_def $out/final.def
-write_verilog $out/final.v
-
-# REPORT
-extract_parasitics -ext_model_file $rules
-adjust_rc -res_factor 1.0 -cc_factor 1.12 -gndc_factor 1.12
-write_spef $out/eco_slow.spef
-adjust_rc -res_factor 1.0 -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
-write_spef $out/eco_fast.spef
-read_spef -corner slow $out/eco_slow.spef
-read_spef -corner fast $out/eco_fast.spef
-report_worst_slack -max -digits 3
-report_tns -digits 3
-report_worst_slack -min -digits 3
+if {$eco_round == 1} {
+    write_db $out/eco1.odb
+} else {
+    write_final $out
+}
 puts "unbuffered ports after [llength [unbuffered_ports $ports]]"
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/eco.electrical.rpt
+# The next round, or sign-off, measures this database afresh: extracting it again in this
+# session counted the first extraction's scaling twice (runs bc-8 and top-11).
