@@ -260,7 +260,7 @@ SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := own-checks-timing own-checks-geometry scan-shift scan-shift-fails \
     four-state four-state-fails check-gds-fails check-clock-latency-fails check-reset-entry check-reset-entry-fails \
-    gate-reset gate-reset-fails
+    gate-reset gate-reset-fails skew-schedule-document hold-buffer-report
 
 signoff-beam_cluster: gds-beam_cluster abstract-beam_cluster
 signoff-cpt_top: gds-cpt_top signoff-beam_cluster

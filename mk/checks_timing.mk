@@ -41,9 +41,10 @@ check-insertion-delay:
 check-clock-skew:
 	$(call timing_runs,clock_skew,beam_cluster:func:slow beam_cluster:func:fast cpt_top:func:slow cpt_top:func:fast)
 
-# Each corner leaves its rows, and the table in LEVEL.skew.rpt joins them
+# Each corner leaves its rows, pins and reference means, and the table in LEVEL.skew.rpt
+# joins the rows
 check-skew-schedule:
-	rm -f $(TIMING_OUT)/*.skew.slow.tsv $(TIMING_OUT)/*.skew.fast.tsv
+	rm -f $(TIMING_OUT)/*.skew.*.tsv
 	$(call timing_runs,skew_schedule,beam_cluster:func:slow beam_cluster:func:fast cpt_top:func:slow cpt_top:func:fast)
 
 check-clock-slew:
@@ -112,7 +113,8 @@ check-annotation-fails:
 
 TIMING_CHECKS := check-flat-timing check-insertion-delay check-clock-skew check-skew-schedule check-hold-buffers check-clock-slew
 
-own-checks-timing: $(TIMING_CHECKS) $(addsuffix -fails,$(TIMING_CHECKS)) check-annotation-fails
+own-checks-timing: $(TIMING_CHECKS) $(addsuffix -fails,$(TIMING_CHECKS)) check-annotation-fails \
+    skew-schedule-document-fails hold-buffer-report-fails
 	@echo "own-checks-timing: $(words $^) passed"
 
 .PHONY: own-checks-timing $(TIMING_CHECKS) $(addsuffix -fails,$(TIMING_CHECKS)) check-annotation-fails

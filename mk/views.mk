@@ -74,9 +74,60 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call views_rules,$(level))))
 
-views: $(LEVELS:%=views-%)
+# The two reports come from the own timing checks, which read sign-off's parasitics
+views: $(LEVELS:%=views-%) skew-schedule-document hold-buffer-report
+
+# HAND-OFF REPORTS
+# The skew schedule and the hold-buffer report are written from the own timing checks'
+# outputs, which must be newer than the layouts and schedules they measured. Each names
+# the run of every level, e.g. make hold-buffer-report RUN_beam_cluster=bc-8 RUN_cpt_top=top-11.
+REPORTS := $(BUILD)/views
+RUN_beam_cluster ?= make signoff at $(shell git rev-parse --short HEAD)
+RUN_cpt_top ?= $(RUN_beam_cluster)
+SKEW_TABLES := $(foreach level,$(LEVELS),$(foreach corner,slow fast,\
+    $(foreach kind,. .pins. .reference.,$(TIMING_OUT)/$(level).skew$(kind)$(corner).tsv)))
+SKEW_SOURCES := $(foreach level,$(LEVELS),constraints/$(level).skew $(BUILD)/signoff/$(level)/layout/final.v \
+    $(foreach corner,slow_1p08V_125C fast_1p32V_m40C,$(BUILD)/signoff/$(level)/parasitics/$(corner).spef))
+HOLD_LOGS := $(LEVELS:%=$(TIMING_OUT)/hold_buffers.%.log)
+
+$(SKEW_TABLES):
+	@echo "$@ is missing: make check-skew-schedule writes it"; exit 1
+
+$(HOLD_LOGS):
+	@echo "$@ is missing: make check-hold-buffers writes it"; exit 1
+
+skew-schedule-document: $(SKEW_TABLES)
+	mkdir -p $(REPORTS)
+	python3 checks/timing/skew_document.py --tables $(TIMING_OUT) $(foreach level,$(LEVELS),--run '$(level)=$(RUN_$(level))') \
+	    $(SKEW_SOURCES:%=--after %) --out $(REPORTS)/skew_schedule.rst --pins $(REPORTS)/skew_schedule_pins.tsv
+
+hold-buffer-report: $(HOLD_LOGS)
+	mkdir -p $(REPORTS)
+	python3 checks/timing/hold_report.py $(foreach level,$(LEVELS),--log $(level)=$(TIMING_OUT)/hold_buffers.$(level).log \
+	    --database $(level)=$(BUILD)/$(level)/final.odb --run '$(level)=$(RUN_$(level))') --out $(REPORTS)/hold_buffers.rst
 
 # FAILING CASES
+# A schedule document whose accumulator group is within 0.1 ns on average at fast, with one
+# pin 0.14 ns late
+skew-schedule-document-fails:
+	mkdir -p $(TIMING_BAD)
+	if python3 checks/timing/skew_document.py --tables tests/cases/timing_bad/skew_document --run beam_cluster=timing_bad \
+	    --schedule beam_cluster=tests/cases/timing_bad/skew_document/beam_cluster.skew --out $(TIMING_BAD)/skew_schedule.rst \
+	    --pins $(TIMING_BAD)/skew_schedule_pins.tsv > $(TIMING_BAD)/skew_document.log 2>&1; then \
+	    echo "the schedule document passed a bad input"; exit 1; \
+	fi
+	grep -E '^beam_cluster g_lane.*: 6 pins, .*; 1 of 6 pins more than 0.1 ns from \+0.230 ns at fast' $(TIMING_BAD)/skew_document.log
+	grep -E '^SKEW SCHEDULE DOCUMENT FAIL: 1 of 2 offsets miss' $(TIMING_BAD)/skew_document.log
+
+# A hold-buffer log of a level at 9% of its standard-cell area
+hold-buffer-report-fails:
+	mkdir -p $(TIMING_BAD)
+	if python3 checks/timing/hold_report.py --log beam_cluster=tests/cases/timing_bad/hold_buffers.log --run beam_cluster=timing_bad \
+	    --out $(TIMING_BAD)/hold_buffers.rst > $(TIMING_BAD)/hold_report.log 2>&1; then \
+	    echo "the hold-buffer report passed a bad input"; exit 1; \
+	fi
+	grep -E '^HOLD BUFFER REPORT FAIL: beam_cluster at 9.00%, budget under 8%' $(TIMING_BAD)/hold_report.log
+
 # The stream must reject a placed cell that has no GDS and a via that no LEF defines.
 check-gds-fails:
 	mkdir -p $(BUILD)/views/cases
@@ -97,4 +148,5 @@ check-clock-latency-fails: $(BUILD)/beam_cluster/place.odb
 	fi
 	grep -E '^CLOCK LATENCY FAILED: no clock tree' $(BUILD)/views/cases/clock_latency_bad.log
 
-.PHONY: views check-gds-fails check-clock-latency-fails
+.PHONY: views check-gds-fails check-clock-latency-fails skew-schedule-document hold-buffer-report \
+    skew-schedule-document-fails hold-buffer-report-fails

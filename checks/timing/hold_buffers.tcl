@@ -19,6 +19,7 @@ set cell_area 0.0
 set hold_area 0.0
 set hold_count 0
 set hold_masters {}
+set other_delays {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set type [$master getType]
@@ -29,6 +30,13 @@ foreach inst [$block getInsts] {
         set hold_area [expr {$hold_area + $area}]
         incr hold_count
         dict incr hold_masters [$master getName]
+    } elseif {[string match *dlygate* [$master getName]]} {
+        # The clock tree and skew stages also place delay cells, under their own names
+        set leaf [lindex [split [$inst getName] /] end]
+        if {![regexp {^[A-Za-z]+(_[A-Za-z]+)*} $leaf prefix]} {
+            set prefix $leaf
+        }
+        dict incr other_delays "$prefix [$master getName]"
     }
 }
 if {$cell_area == 0} {
@@ -39,6 +47,8 @@ if {$cell_area == 0} {
 set share [expr {$hold_area / $cell_area}]
 puts [format "%d hold buffers (%s), %.1f um2 of %.1f um2 of standard cells" \
     $hold_count [join [lmap {name count} [lsort -stride 2 -index 0 $hold_masters] {string cat $count " " $name}] ", "] $hold_area $cell_area]
+set others [lmap {name count} [lsort -stride 2 -index 0 $other_delays] {string cat $count " " $name}]
+puts "other delay cells, not counted: [expr {[llength $others] ? [join $others {, }] : {none}}]"
 if {$share >= $budget} {
     puts [format "%s FAIL: %.2f%% of standard-cell area, budget under %.0f%% (%s)" $check [expr {100 * $share}] [expr {100 * $budget}] $database]
     exit 1

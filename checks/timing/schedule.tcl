@@ -37,7 +37,9 @@ proc read_schedule {part} {
             || $cell(pins) eq "" || $cell(path) eq "" || $cell(reason) eq ""} {
             abort "$path line $number cannot be read: $line"
         }
-        lappend rows [dict create pins $cell(pins) path $cell(path) slow $cell(slow_ns) fast $cell(fast_ns) line $number]
+        # A row without taps is delayed at its own pins
+        set taps [expr {[info exists cell(taps)] && $cell(taps) ne "" ? $cell(taps) : $cell(pins)}]
+        lappend rows [dict create pins $cell(pins) path $cell(path) slow $cell(slow_ns) fast $cell(fast_ns) taps $taps line $number]
     }
     if {![llength $header]} {
         abort "$path has no header line"

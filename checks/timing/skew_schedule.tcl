@@ -12,6 +12,7 @@ set failures {}
 set domain {}
 set arrival {}
 set reference {}
+set reference_count {}
 foreach clock [expr {$level eq "cpt_top" ? {clk_core clk_adc clk_host} : {clk_core}}] {
     set sinks [clock_sinks $clock]
     set free [dict remove $sinks {*}[dict keys [scheduled_pins $rows [dict keys $sinks]]]]
@@ -19,6 +20,7 @@ foreach clock [expr {$level eq "cpt_top" ? {clk_core clk_adc clk_host} : {clk_co
         abort "$clock has no unscheduled register to count offsets from"
     }
     dict set reference $clock [lindex [statistics [dict values $free]] 2]
+    dict set reference_count $clock [dict size $free]
     puts [format "%s: mean of %d unscheduled registers %.3f ns" $clock [dict size $free] [dict get $reference $clock]]
     dict for {pin time} $sinks {
         dict set domain $pin $clock
@@ -28,6 +30,7 @@ foreach clock [expr {$level eq "cpt_top" ? {clk_core clk_adc clk_host} : {clk_co
 
 # ACHIEVED OFFSETS
 set table {}
+set pin_table {}
 set matched [scheduled_pins $rows [dict keys $arrival]]
 set index 0
 foreach row $rows {
@@ -46,9 +49,30 @@ foreach row $rows {
     }
     if {![dict size $offsets]} {
         lappend failures "$glob matches no clock pin"
-        lappend table [list $glob [dict get $row path] 0 $intent - -]
+        lappend table [list $glob [dict get $row path] 0 $intent - - - -]
         continue
     }
+
+    # Each pin is listed with the tap whose delay reaches it
+    set behind {}
+    foreach tap [get_pins -quiet [dict get $row taps]] {
+        set tap_name [string map {\\ {}} [get_full_name $tap]]
+        if {[dict exists $offsets $tap_name]} {
+            dict set behind $tap_name $tap_name
+            continue
+        }
+        foreach pin [get_fanout -from $tap -flat -endpoints_only] {
+            set name [string map {\\ {}} [get_full_name $pin]]
+            if {[dict exists $offsets $name]} {
+                dict set behind $name $tap_name
+            }
+        }
+    }
+    dict for {pin offset} $offsets {
+        set tap [expr {[dict exists $behind $pin] ? [dict get $behind $pin] : "-"}]
+        lappend pin_table [list $pin $glob $tap [format %.4f $offset]]
+    }
+
     lassign [statistics [dict values $offsets]] least most mean
     set missed 0
     set worst ""
@@ -70,14 +94,29 @@ foreach row $rows {
     puts [format "%s (%s): %d pins, intended %.3f ns, achieved %.3f ns, spread %.3f ns" \
         $glob [dict get $row path] [dict size $offsets] $intent $mean [expr {$most - $least}]]
     lappend table [list $glob [dict get $row path] [dict size $offsets] $intent \
-        [format %.3f $mean] [format %.3f [expr {$most - $least}]]]
+        [format %.3f $mean] [format %.3f [expr {$most - $least}]] [format %.3f $least] [format %.3f $most]]
 }
 
-# TABLE
-# Each corner keeps its own rows, and the report joins whichever corners have been measured.
+# TABLES
+# Each corner keeps its own rows, pins and reference means, and the report joins whichever
+# corners have been measured.
 set handle [open $out_dir/$level.skew.$::env(CORNER).tsv w]
 foreach line $table {
     puts $handle [join $line "\t"]
+}
+close $handle
+set handle [open $out_dir/$level.skew.pins.$::env(CORNER).tsv w]
+puts $handle [join {pin row tap offset_ns} "\t"]
+foreach line $pin_table {
+    puts $handle [join $line "\t"]
+}
+close $handle
+set handle [open $out_dir/$level.skew.reference.$::env(CORNER).tsv w]
+dict for {clock mean} $reference {
+    puts $handle [join [list clock $clock [dict get $reference_count $clock] [format %.4f $mean]] "\t"]
+}
+foreach {scope file} $spef_files {
+    puts $handle [join [list parasitics [expr {$scope eq "" ? $level : $scope}] $file] "\t"]
 }
 close $handle
 set measured {}
