@@ -196,6 +196,12 @@ $(call stamp,beam_cluster,abstract): $(call stamp,beam_cluster,eco)
 
 abstract-beam_cluster: $(call stamp,beam_cluster,abstract)
 
+# The abstract's files come from its stage, which parallel makes must know
+$(BUILD)/beam_cluster/abstract/beam_cluster.lef \
+$(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(BUILD)/beam_cluster/abstract/beam_cluster_$(corner).lib): \
+    $(call stamp,beam_cluster,abstract)
+	test -f $@ && touch $@
+
 place: place-beam_cluster place-cpt_top
 
 # CONTINUOUS INTEGRATION

@@ -106,6 +106,62 @@ hold-buffer-report: $(HOLD_LOGS)
 	python3 checks/timing/hold_report.py $(foreach level,$(LEVELS),--log $(level)=$(TIMING_OUT)/hold_buffers.$(level).log \
 	    --database $(level)=$(BUILD)/$(level)/final.odb --run '$(level)=$(RUN_$(level))') --out $(REPORTS)/hold_buffers.rst
 
+# READ-BACK
+# Each view is read once with the tool that integration uses: the top is timed in OpenSTA
+# with the cluster's timing model and compared with the flat layout at the cluster pins,
+# the abstracts are read into OpenROAD and the top's GDS into KLayout. READBACK_LEVEL can
+# name another folder of views, which is then read as it stands.
+READBACK_beam_cluster ?= $(VIEWS_beam_cluster)
+READBACK_cpt_top ?= $(VIEWS_cpt_top)
+READBACK_OUT ?= $(REPORTS)
+READBACK_CORNERS := slow fast
+READBACK_ENV = VIEWS_TOP=$(READBACK_cpt_top) VIEWS_CLUSTER=$(READBACK_beam_cluster) THREADS=$(THREADS)
+READBACK_CHECKS := check-views-timing check-views-lef check-views-gds check-views-timing-fails
+
+# Both sessions of one mode and corner, the flat one reading the rows of the other
+define boundary_timing
+SESSION=hier $(1) $(STA) checks/views/boundary_timing.tcl && SESSION=flat $(1) $(STA) checks/views/boundary_timing.tcl
+endef
+
+check-views-timing: $(READBACK_cpt_top)/cpt_top.v $(VIEW_MODES:%=$(READBACK_cpt_top)/cpt_top.%.sdc) \
+    $(READBACK_cpt_top)/cpt_top_slow_1p08V_125C.spef $(READBACK_cpt_top)/cpt_top_fast_1p32V_m40C.spef \
+    $(READBACK_beam_cluster)/beam_cluster.v $(READBACK_beam_cluster)/beam_cluster_slow_1p08V_125C.lib \
+    $(READBACK_beam_cluster)/beam_cluster_fast_1p32V_m40C.lib $(READBACK_beam_cluster)/beam_cluster_slow_1p08V_125C.spef \
+    $(READBACK_beam_cluster)/beam_cluster_fast_1p32V_m40C.spef
+	mkdir -p $(READBACK_OUT)
+	status=0; \
+	for mode in $(VIEW_MODES); do \
+	    for corner in $(READBACK_CORNERS); do \
+	        { $(call boundary_timing,$(READBACK_ENV) OUT_DIR=$(READBACK_OUT) MODE=$$mode CORNER=$$corner); } 2>&1 \
+	            | tee $(READBACK_OUT)/views_timing.$$mode.$$corner.log || status=1; \
+	    done; \
+	done; \
+	exit $$status
+
+check-views-lef: $(READBACK_beam_cluster)/beam_cluster.lef $(READBACK_cpt_top)/cpt_top.lef \
+    $(READBACK_beam_cluster)/beam_cluster_slow_1p08V_125C.lib $(READBACK_cpt_top)/cpt_top_slow_1p08V_125C.lib
+	mkdir -p $(READBACK_OUT)
+	$(READBACK_ENV) $(OPENROAD) checks/views/lef_readback.tcl 2>&1 | tee $(READBACK_OUT)/views_lef.log
+
+check-views-gds: $(READBACK_cpt_top)/cpt_top.gds $(READBACK_cpt_top)/cpt_top.pwr.v \
+    $(READBACK_beam_cluster)/beam_cluster.gds $(READBACK_beam_cluster)/beam_cluster.pwr.v
+	mkdir -p $(READBACK_OUT)
+	python3 checks/views/gds_readback.py --gds $(READBACK_cpt_top)/cpt_top.gds --top cpt_top \
+	    --netlist $(READBACK_cpt_top)/cpt_top.pwr.v --block beam_cluster=$(READBACK_beam_cluster)/beam_cluster.gds \
+	    --block-netlist $(READBACK_beam_cluster)/beam_cluster.pwr.v --kit-gds $(GDS_CELLS) 2>&1 | tee $(READBACK_OUT)/views_gds.log
+
+# Every check runs, the verdicts land in readback.rpt, and the target fails at the end if
+# any check failed.
+views-readback: views
+	mkdir -p $(READBACK_OUT)
+	status=0; \
+	for check in $(READBACK_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || { echo "read-back $$check failed"; status=1; }; \
+	done; \
+	grep -h -E '^VIEWS [A-Z]+ (PASS|FAIL)' $(READBACK_OUT)/views_timing.*.log $(READBACK_OUT)/views_lef.log \
+	    $(READBACK_OUT)/views_gds.log | tee $(READBACK_OUT)/readback.rpt; \
+	exit $$status
+
 # FAILING CASES
 # A schedule document whose accumulator group is within 0.1 ns on average at fast, with one
 # pin 0.14 ns late
@@ -128,6 +184,23 @@ hold-buffer-report-fails:
 	fi
 	grep -E '^HOLD BUFFER REPORT FAIL: beam_cluster at 9.00%, budget under 8%' $(TIMING_BAD)/hold_report.log
 
+# The cluster's slow model without the checks of its epoch pin leaves a boundary path that
+# is timed flat and not with the model. Only the epoch and cfg_valid pins are timed.
+READBACK_BAD := $(READBACK_OUT)/cases/unchecked_pin
+check-views-timing-fails: $(READBACK_beam_cluster)/beam_cluster_slow_1p08V_125C.lib $(READBACK_beam_cluster)/beam_cluster.v \
+    $(READBACK_beam_cluster)/beam_cluster_slow_1p08V_125C.spef $(READBACK_cpt_top)/cpt_top.v $(READBACK_cpt_top)/cpt_top.func.sdc \
+    $(READBACK_cpt_top)/cpt_top_slow_1p08V_125C.spef
+	mkdir -p $(READBACK_BAD)
+	python3 tests/cases/views_bad/unchecked_pin.py $(READBACK_beam_cluster)/beam_cluster_slow_1p08V_125C.lib \
+	    $(READBACK_BAD)/beam_cluster_slow_1p08V_125C.lib epoch
+	ln -sf $(abspath $(READBACK_beam_cluster)/beam_cluster.v $(READBACK_beam_cluster)/beam_cluster_slow_1p08V_125C.spef) $(READBACK_BAD)
+	if { $(call boundary_timing,VIEWS_TOP=$(READBACK_cpt_top) VIEWS_CLUSTER=$(READBACK_BAD) THREADS=$(THREADS) \
+	    OUT_DIR=$(READBACK_BAD) MODE=func CORNER=slow PINS="epoch cfg_valid"); } > $(READBACK_BAD)/views_timing.log 2>&1; then \
+	    echo "the timing read-back passed a model without the epoch checks"; exit 1; \
+	fi
+	grep -E '^error: u_cluster[0-3]/epoch setup clocked at .* not timed by the abstract' $(READBACK_BAD)/views_timing.log
+	grep -E '^VIEWS TIMING FAIL' $(READBACK_BAD)/views_timing.log
+
 # The stream must reject a placed cell that has no GDS and a via that no LEF defines.
 check-gds-fails:
 	mkdir -p $(BUILD)/views/cases
@@ -149,4 +222,4 @@ check-clock-latency-fails: $(BUILD)/beam_cluster/place.odb
 	grep -E '^CLOCK LATENCY FAILED: no clock tree' $(BUILD)/views/cases/clock_latency_bad.log
 
 .PHONY: views check-gds-fails check-clock-latency-fails skew-schedule-document hold-buffer-report \
-    skew-schedule-document-fails hold-buffer-report-fails
+    skew-schedule-document-fails hold-buffer-report-fails views-readback $(READBACK_CHECKS)
