@@ -153,11 +153,11 @@ Every input is driven by an ``sg13g2_buf_4`` and every output loads 10 fF. The d
 
 In the shift mode every data input and output has 10.0 ns (max) and 0.0 ns (min) against
 ``clk_scan`` (40 ns). The resets ``rst_core_n``, ``rst_adc_n`` and ``rst_host_n`` are asserted
-asynchronously and released by the block's own synchronisers. In the functional mode only
-their wire to the synchroniser is bounded, at 5.0 ns, with no hold check. In the shift mode the
-synchronisers are bypassed, and the tester changes a reset only 20 to 24 ns after a rising edge
-of ``clk_scan``, as the specification's reset section states. Each reset then must reach every
-flop by the next rising edge (39.78 ns, less the setup uncertainty).
+asynchronously and released by the block's own synchronisers (see Reset). In the functional
+mode only their wire to the synchroniser is bounded, at 5.0 ns, with no hold check. In the
+shift mode the synchronisers are bypassed, and the tester changes a reset only 20 to 24 ns
+after a rising edge of ``clk_scan``, as the specification's reset section states. Each reset
+then must reach every flop by the next rising edge (39.78 ns, less the setup uncertainty).
 
 .. list-table:: ``beam_cluster``, functional mode (project configuration, not locked)
    :header-rows: 1
@@ -224,3 +224,285 @@ placement. The script fails on a database without a clock tree
 The top's tree balances its own registers to the clusters' registers, so the top's mean
 ``clk_core`` latency also stands for the cluster registers behind it. The limits and the 4.3 ns
 working target at slow are in *Pennywort-CPT plan*, Insertion delay and skew.
+
+Reset
+-----
+
+Each clock domain has its own active-low reset. A reset is asserted asynchronously and
+released through a two-stage synchroniser (``cpt_reset_sync``) in every domain that it clears.
+Each side of a crossing also synchronises the other side's reset, so both sides of a FIFO stay
+in reset while either reset is asserted. ``rst_core_n`` reaches the ``rst_n`` pin of each
+cluster through buffers only, and the cluster releases it with a synchroniser of its own. What
+each reset clears, and what the ports do meanwhile, is specified in *Pennywort-CPT interface*,
+Resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - edge
+     - released by (clock)
+   * - ``rst_core_n``
+     - east
+     - ``u_reset_core`` (``clk_core``), ``u_cluster*/u_reset_sync`` (``clk_core``),
+       ``u_reset_core_in_adc`` (``clk_adc``), ``u_reset_core_in_host`` (``clk_host``)
+   * - ``rst_adc_n``
+     - west
+     - ``u_reset_adc`` (``clk_adc``), ``u_reset_adc_in_core`` (``clk_core``)
+   * - ``rst_host_n``
+     - north
+     - ``u_reset_host`` (``clk_host``), ``u_reset_host_in_core`` (``clk_core``)
+
+In functional operation, with ``test_mode`` low, the chip must keep to these rules:
+
+* Every clock runs while a reset is asserted (*Pennywort-CPT plan*, Resets).
+* Each reset is held for at least 250 ns (eight ``clk_adc`` cycles), alone or together with the
+  others. This is the specification's minimum. It covers the synchronisers on both sides of
+  every crossing that the reset clears, and the plan derives it from the slowest of them,
+  ``clk_adc`` to ``clk_core``.
+* The resets may be released in any order. At power-up we assert all three together, as the
+  testbench does.
+* A transfer may be offered from the first cycle after a release. No port takes one while the
+  logic behind it is in reset, so ``host_in_ready`` and ``host_out_valid`` stay low, and
+  ``adc_valid`` is ignored, until both sides of the crossing are out of reset.
+
+A synchroniser lets its domain out of reset on the second rising edge of the domain's clock
+after the release, or on the third when the release comes too close to the first edge. This
+follows from the two stages in the RTL. A side that also synchronises the other domain's reset
+waits for both of its synchronisers. In the functional mode only the wire from each reset port
+to its synchronisers is timed (see Port budgets).
+
+``make check-reset-entry`` checks that ``rst_core_n`` reaches each cluster's ``rst_n`` through
+buffers only, because sign-off's crossings check cannot follow the reset into a hardened
+cluster. In ``test_mode`` every synchroniser is bypassed, and the tester changes the resets
+only in the window given under Port budgets.
+
+Scan
+----
+
+Every flop of both levels is a scan flop, and the chains are stitched after global placement
+(``flow/scan_stitch.tcl``). The top has 20 chains at its ports. Chains 0 to 15 are the clusters'
+own, chain 4c + j being chain j of cluster c, and chains 16 to 19 are the top's. No chain
+crosses a clock domain, so none needs a lockup latch. The lengths below are those of the
+stitching step's report in runs bc-8 and top-11.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - level
+     - domain in the functional mode
+     - flops per chain
+   * - 0 to 15 (chain j of each cluster)
+     - ``beam_cluster``
+     - ``clk_core``
+     - 1,911 for j = 0, 1, 2 and 1,910 for j = 3 (bc-8)
+   * - 16
+     - ``cpt_top``
+     - ``clk_adc``
+     - 280 (top-11)
+   * - 17
+     - ``cpt_top``
+     - ``clk_host``
+     - 366 (top-11)
+   * - 18, 19
+     - ``cpt_top``
+     - ``clk_core``
+     - 732 and 731 (top-11)
+
+All chains shift together, so the longest sets the load: 1,911 cycles of ``clk_scan``, or
+76.4 us at 40 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - in shift
+     - use
+   * - ``test_mode``
+     - 1, static
+     - selects ``clk_scan`` at the three clock roots and bypasses every reset synchroniser
+   * - ``scan_en``
+     - 1
+     - selects the scan input of every flop and enables every clock gate
+   * - ``clk_scan``
+     - 40 ns (25 MHz)
+     - shift clock of every domain
+   * - ``scan_in[19:0]``, ``scan_out[19:0]``
+     - data
+     - chain inputs and outputs
+
+In functional operation ``test_mode`` and ``scan_en`` must be held low. In shift the three root
+muxes (``u_clkmux_core``, ``u_clkmux_adc``, ``u_clkmux_host``) pass ``clk_scan``, and each cluster
+receives it on its ``clk_core`` pin. The functional clocks are not used. At its pin
+``clk_scan`` rises at 0 ns and falls at 20 ns of each cycle. ``scan_in`` and ``scan_out`` have
+the shift budgets given under Port budgets, counted from the mean ``clk_scan`` arrival at the
+registers. No run gives that mean, because the clock latency script reads the functional
+constraints only. The resets are held high while ``scan_en`` is high. The delay cells that
+bring the ADC and host trees to the core's mean in shift are described in *Pennywort-CPT
+plan*, Shift-mode balance.
+
+Only shift is constrained. A capture cycle, with ``scan_en`` low and ``test_mode`` high, is timed
+in neither mode.
+
+Chains 0 to 15 pass through the top without a flop of the top's. In top-11's netlist each of
+these ``scan_in`` ports reaches its cluster pin through one or two buffers, and each cluster
+``scan_out`` reaches its port through one. The RTL ties every ``scan_out`` low, so the chains
+exist only in the netlists, and sign-off compares the RTL with the netlists with ``scan_en``
+and ``test_mode`` held at 0.
+
+No chain ends on the first stage of a synchroniser, whose value is asynchronous and would reach
+``scan_out`` with no stage to settle in. Nor does a chain end on a flop without a reset, so that
+``scan_out`` stays low while the test-mode resets hold the chains clear. The stitching step
+takes a flop for a first stage when its D comes from a port, another flop or a tie cell. The
+tie cell case, which covers the reset synchroniser's first stage, was added after runs bc-8
+and top-11. In those runs chain 2 of every cluster (top chains 2, 6, 10 and 14) and chain 16
+ended on a reset synchroniser's first stage.
+
+Power
+-----
+
+Both levels have one supply pair, ``VDD`` and ``VSS``. The cluster's supply pins are its
+TopMetal1 straps. The top's are its TopMetal2 straps, which also cross each cluster's TopMetal1
+pins and join them through TopVia2. The grids are drawn by ``flow/beam_cluster_pdn.tcl`` and
+``flow/cpt_top_pdn.tcl``. A strap pitch is from one strap of a net to the next of the same
+net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - layer
+     - direction
+     - width (um)
+     - pitch (um)
+     - where
+   * - ``beam_cluster``
+     - Metal1
+     - east-west
+     - 0.44
+     - row boundaries
+     - rails over the whole core
+   * - ``beam_cluster``
+     - Metal5
+     - east-west
+     - 1.2
+     - 75.6 (20 rows)
+     - joined to TopMetal1 only, kept off the SRAMs
+   * - ``beam_cluster``
+     - TopMetal1
+     - north-south
+     - 4.0
+     - 45.6
+     - between the SRAM columns (supply pins)
+   * - ``beam_cluster``
+     - TopMetal1
+     - north-south
+     - 2.0
+     - 8.0
+     - over each SRAM column, with via stacks to its Metal4 pins (supply pins)
+   * - ``cpt_top``
+     - Metal1
+     - east-west
+     - 0.44
+     - row boundaries
+     - rails in the band
+   * - ``cpt_top``
+     - TopMetal1
+     - north-south
+     - 4.0
+     - 45.6
+     - in the band, kept off the clusters
+   * - ``cpt_top``
+     - TopMetal1
+     - north-south
+     - 4.0
+     - one pair per channel
+     - in the three channels, joining the TopMetal2 straps over the clusters to the band's
+   * - ``cpt_top``
+     - Metal5 and TopMetal1
+     - east-west and north-south
+     - 2.0 and 4.0
+     - 8.0 and 20.0
+     - over each SRAM, from its Metal4 pins up to TopMetal2
+   * - ``cpt_top``
+     - TopMetal2
+     - east-west
+     - 4.0
+     - 40.0
+     - over the whole core (supply pins)
+
+The TopMetal2 straps stay 4 um wide, under the 5 um at which the kit's rule TM2.bR asks for
+wider spacing. TopMetal2 is the kit's top metal and the abstract obstructs it over the whole
+macro (see Layout), so the chip's grid can reach these pins only at the straps' west and east
+ends. We have not tried that connection at chip level.
+
+The 3% static IR-drop limit per rail is shared out as 1.5% to each level, since the cluster's
+drop adds to the top's. Sign-off feeds each level over its whole supply pins, so the chip's own
+drop up to the top's TopMetal2 straps is in neither figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - static IR drop (sign-off)
+     - limit
+     - worst current density (own check)
+   * - ``beam_cluster``
+     - 0.035% (run bc-8)
+     - 1.5%
+     - Metal1 rail at 14% of the technology LEF's DC limit (run bc-8)
+   * - ``cpt_top``
+     - pass (run top-11), the run record gives no figure
+     - 1.5%
+     - Metal1 rail at 24% of the technology LEF's DC limit (run top-11)
+
+At the top a cluster is fed only where the TopMetal2 straps cross its pins, not over the whole
+pins as in its own sign-off. An estimate with those feed points on bc-7's placed cluster gave
+0.08% on ``VDD`` and 0.15% on ``VSS`` (run grid-2, with 31.3 mW of bc-7's 48.4 mW matched to
+placed cells), or about 0.23% scaled to the full power. That is well inside the cluster's
+share, but no routed cluster has been solved with those feed points.
+
+Antennas at the boundary
+------------------------
+
+The abstracts that ``write_abstract_lef`` writes carry no antenna values. We read the cluster's
+abstract of run bc-8 and a top abstract from a build before top-11 (top-11's views were not
+built), and neither holds an ``ANTENNA`` statement. A tool one level up therefore cannot see the
+gate area behind an input pin or judge a net that an output pin drives. Sign-off's antenna check
+at the top passes in run top-11 without judging the cluster inputs, and says so.
+
+The top protects the cluster pins itself. Before global routing its route stage
+(``flow/cpt_top_pre_groute.tcl``) puts an ``sg13g2_antennanp`` beside every cluster input pin and
+beside every gate that a cluster output drives, and detailed placement legalises them. The ECO
+adds cells after that. Its step DIODES AT HARDENED BLOCKS (``flow/eco.tcl``) gives a diode
+within 25 um to each cluster input and each gate on a cluster output's net that has none. That
+step was added after run top-11 and first takes effect in the next build of the top.
+
+The kit's deck, run by sign-off, passes at both levels (bc-8 and top-11). We also run a stricter
+copy of it, in which a diode protects a net only from the layer at which it is already
+connected. Its limit is a cumulative ratio of 200 (Ant.b), and a ratio up to 220 may stand
+(run record *Strict antenna deck on top-9 and bc-7*, Run bc-8 and Run top-11).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - nets over 200
+     - worst
+     - verdict
+   * - bc-8 (cluster)
+     - 2
+     - 202.6 and 201.5
+     - both may stand
+   * - top-11 (top with bc-8's clusters)
+     - the cluster's two in each cluster, and one of the top's own
+     - 514.2, from ``u_cluster0`` ``scan_out[1]`` to the ECO's port buffer ``port_buffer11546``,
+       which had no diode
+     - over 220, to be cleared by the ECO's diode step
+
+The same holds one level up, since the chip's tools see no gate area behind a ``cpt_top`` input
+pin. We recommend that the chip put a diode beside each ``cpt_top`` input pin that it drives over
+a long net, and beside each gate that a ``cpt_top`` output drives over a long net, as the top does
+at its clusters. The 514.2 of top-11 shows what a long net into one small gate reaches without
+one.
