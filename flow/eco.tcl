@@ -274,8 +274,8 @@ proc diode_near {net x y} {
     return 0
 }
 proc add_diode {net x y} {
-    global block diode_master diode_pin eco_diodes
-    set inst [odb::dbInst_create $block $diode_master "eco_diode_$eco_diodes"]
+    global block diode_master diode_pin eco_diodes eco_round
+    set inst [odb::dbInst_create $block $diode_master "eco${eco_round}_diode_$eco_diodes"]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     [$inst findITerm $diode_pin] connect $net
