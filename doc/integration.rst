@@ -140,14 +140,24 @@ Every input is driven by an ``sg13g2_buf_4`` and every output loads 10 fF. The d
      - ``clk_core``
      - 2.9
      - 0.0
-   * - ``scan_in``
+   * - ``scan_in``, except 16 and 17
      - in
      - ``clk_core``
      - 4.0
      - 0.0
-   * - ``scan_out``
+   * - ``scan_out``, except 16 and 17
      - out
      - ``clk_core``
+     - 4.0
+     - 0.0
+   * - ``scan_in[16]``, ``scan_out[16]``
+     - in, out
+     - ``clk_adc``
+     - 4.0
+     - 0.0
+   * - ``scan_in[17]``, ``scan_out[17]``
+     - in, out
+     - ``clk_host``
      - 4.0
      - 0.0
 
