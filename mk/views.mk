@@ -151,15 +151,22 @@ check-views-gds: $(READBACK_cpt_top)/cpt_top.gds $(READBACK_cpt_top)/cpt_top.pwr
 	    --block-netlist $(READBACK_beam_cluster)/beam_cluster.pwr.v --kit-gds $(GDS_CELLS) 2>&1 | tee $(READBACK_OUT)/views_gds.log
 
 # Every check runs, the verdicts land in readback.rpt, and the target fails at the end if
-# any check failed.
+# any check failed or left no verdict.
+READBACK_LOGS = $(foreach mode,$(VIEW_MODES),$(READBACK_CORNERS:%=$(READBACK_OUT)/views_timing.$(mode).%.log)) \
+    $(READBACK_OUT)/views_lef.log $(READBACK_OUT)/views_gds.log
+
 views-readback: views
 	mkdir -p $(READBACK_OUT)
+	rm -f $(READBACK_LOGS)
 	status=0; \
 	for check in $(READBACK_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || { echo "read-back $$check failed"; status=1; }; \
 	done; \
-	grep -h -E '^VIEWS [A-Z]+ (PASS|FAIL)' $(READBACK_OUT)/views_timing.*.log $(READBACK_OUT)/views_lef.log \
-	    $(READBACK_OUT)/views_gds.log | tee $(READBACK_OUT)/readback.rpt; \
+	for log in $(READBACK_LOGS); do \
+	    grep -h -E '^VIEWS [A-Z]+ (PASS|FAIL)' $$log 2>/dev/null || echo "VIEWS READ-BACK FAIL: no verdict in $$log"; \
+	done > $(READBACK_OUT)/readback.rpt; \
+	cat $(READBACK_OUT)/readback.rpt; \
+	if grep -q ' FAIL' $(READBACK_OUT)/readback.rpt; then status=1; fi; \
 	exit $$status
 
 # FAILING CASES
