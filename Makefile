@@ -268,15 +268,17 @@ OWN_CHECKS := own-checks-timing own-checks-geometry scan-shift scan-shift-fails 
     four-state four-state-fails check-gds-fails check-clock-latency-fails check-reset-entry check-reset-entry-fails \
     gate-reset gate-reset-fails skew-schedule-document hold-buffer-report
 
-signoff-beam_cluster: gds-beam_cluster abstract-beam_cluster
-signoff-cpt_top: gds-cpt_top signoff-beam_cluster
-$(LEVELS:%=signoff-%):
-	mkdir -p $(BUILD)/signoff
-	rm -f $(BUILD)/signoff/$(@:signoff-%=%).status
-	signoff run signoff/$(@:signoff-%=%).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
-	    echo $$? > $(BUILD)/signoff/$(@:signoff-%=%).status
+$(BUILD)/signoff/beam_cluster.status: $(BUILD)/beam_cluster/final.gds $(call stamp,beam_cluster,abstract)
+$(BUILD)/signoff/cpt_top.status: $(BUILD)/cpt_top/final.gds $(BUILD)/signoff/beam_cluster.status
+$(LEVELS:%=$(BUILD)/signoff/%.status):
+	mkdir -p $(@D)
+	status=0; \
+	signoff run signoff/$(basename $(@F)).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=$$?; \
+	echo $$status > $@
 
-signoff: $(LEVELS:%=signoff-%)
+$(LEVELS:%=signoff-%): signoff-%: $(BUILD)/signoff/%.status
+
+signoff: $(LEVELS:%=$(BUILD)/signoff/%.status)
 	status=0; \
 	for level in $(LEVELS); do \
 	    test "$$(cat $(BUILD)/signoff/$$level.status)" = 0 || { echo "signoff of $$level failed"; status=1; }; \

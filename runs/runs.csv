@@ -63,3 +63,4 @@ top-11,cpt_top,route,-0.302,-6.034,-0.010,0,0,,flow extraction at the start of t
 top-11,cpt_top,eco,-0.072,-0.487,-0.275,0,0,313401,sign-off whole run: func setup -0.072 ns (interpolator multiplier); shift hold -0.275 ns from scan_in[16] and adc_i; clocks gatesim DRC LVS antenna IR pass; power 208.25 mW
 top-11-shift-eco,cpt_top,eco,-0.524,,0.007,,,,trial: the ECO run again on top-11's final database with the shift constraints; shift hold met; func setup worse (u_dyn_interp/capture1 to rate_step); one capacitance pin at 315 fF; not used
 top-11-eco3,cpt_top,eco,-0.017,-0.047,0.020,,,,trial: the two-round ECO of commit f1003f8 on top-11's routed database; shift delay cells resized (ADC 0.42 and host 0.26 ns late to within 0.07 ns); shift hold met; electrical and clocks pass; sign-off slack electrical clocks only (runs/eco_rounds.rst)
+bc-9-chain,beam_cluster,eco,,,,,,,trial: a third ECO round on bc-9's final database that first removes chained repair buffers (109 found); stopped in remove_buffers inside the incremental global route (GRT-0703 no segment connects to the pin position); not used (runs/beam_cluster_bc9.rst)
