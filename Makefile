@@ -284,7 +284,7 @@ signoff: $(LEVELS:%=$(BUILD)/signoff/%.status)
 	    test "$$(cat $(BUILD)/signoff/$$level.status)" = 0 || { echo "signoff of $$level failed"; status=1; }; \
 	done; \
 	for check in $(OWN_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; \
+	    $(MAKE) --no-print-directory -k $$check || { echo "own check $$check failed"; status=1; }; \
 	done; \
 	exit $$status
 
