@@ -126,7 +126,9 @@ $$(call stamp,$(1),route): $$(call stamp,$(1),groute)
 	$$(call run_openroad,$(1),route,flow/detail_route.tcl)
 	touch $$@
 
-# The final database and its DEF and netlist come from the ECO stage on the routed one
+# The final database and its DEF and netlist come from the ECO stage on the routed one. The
+# stage leaves them newer than its stamp, because a later touch would make sign-off's
+# parasitics look older than the layout to the own timing checks.
 $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v: $$(call stamp,$(1),eco)
 	test -f $$@ && touch $$@
 
@@ -135,6 +137,7 @@ $$(call stamp,$(1),eco): $$(call stamp,$(1),route)
 	$$(call run_openroad,$(1),eco,flow/eco.tcl,ECO_ROUND=1)
 	$$(call run_openroad,$(1),eco2,flow/eco.tcl,ECO_ROUND=2)
 	touch $$@
+	touch $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v
 
 eco-$(1): $$(call stamp,$(1),eco)
 .PHONY: eco-$(1)
