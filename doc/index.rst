@@ -8,3 +8,5 @@ Pennywort-CPT
    interface
    design_review
    integration
+   skew_schedule
+   hold_buffers
