@@ -1,0 +1,71 @@
+Release 1.0 and the clean-checkout run
+======================================
+
+Release 1.0 is cut from runs bc-9 (cluster) and top-12 (top). Neither level is signed off.
+
+The run
+-------
+
+We cloned the repository into an empty folder with ``build/`` empty and ran the flow at eight
+threads. The run did not go through in one piece:
+
+* ``make route-beam_cluster`` at ``c50605d`` built the cluster to detailed routing (and the top's
+  synthesis, which the cluster's floorplan reads).
+* ``make -j2 signoff SIGNOFF_FLAGS=--record`` stopped twice before the cluster's ECO was done,
+  once on a missing make rule for the cluster abstract's files and once to take a fix to the
+  ECO's diode names (``f1003f8``). The cluster's ECO was then run again from its routed database.
+* At ``f1003f8`` it built the cluster's ECO, abstract and GDS, ran the cluster's sign-off and
+  built the top to GDS, and then stopped: the recipe that keeps each level's sign-off status
+  lost it under the shell's ``-e``, so make took the cluster's FAIL for its own failure.
+* At ``a9a458f`` (that recipe fixed, nothing else) the cluster's status was written by hand from
+  its finished run, and ``make -j2 signoff SIGNOFF_FLAGS=--record`` ran the top's sign-off and the
+  own checks. ``own-checks-timing`` stopped after the flat timing and clock skew failures, so the
+  schedule, hold-buffer and clock-slew checks and their failing cases were run with ``make -k``
+  afterwards. Make had touched the top's ``final.odb`` by then, so the schedule check refused
+  sign-off's parasitics as older than the layout. The parasitics were touched and the check run
+  again; the layout's content had not changed since sign-off extracted it.
+
+No script that a flow stage reads changed between ``c50605d`` and ``a9a458f``, so every stage's
+content key at ``a9a458f`` is the one it was built under. The three faults of the run itself
+(the abstract rule, the status recipe and the touch) are fixed in the Makefile for the next run
+(``6e0ef07``, ``a9a458f``, ``939fab6``), as is running each own check with ``-k``.
+
+Release runs
+------------
+
+``signoff run --release`` on each level of the same build, after the stale pending rows were
+removed (``fddc24d``):
+
+.. code-block:: text
+
+   FAIL  slack        38 of 39 items passed, 630 s
+           fail setup/func/slow_1p08V_125C: -0.2164 ns (at least 0), u_engine/u_divide/phase[4]$_DFFE_PN0P_/Q
+           to u_engine/u_divide/quotient[2]$_DFFE_PN0P_/D; 3 of 15317 endpoints miss, by 0.5672 ns in all
+   SIGNOFF FAIL beam_cluster (not signed off): 28 passed; failed: slack; not applicable: lock, frozen, rebuilt, levels, faults
+
+   FAIL  crossings    10 of 11 items passed, 62 s
+           fail reset/rst_core_n: rst_core_n reaches u_cluster0.rst_n, which is no flip-flop, ...
+   FAIL  levels       0 of 1 items passed, 0 s
+   SIGNOFF FAIL cpt_top (not signed off): 28 passed; failed: crossings, levels; not applicable: lock, frozen, rebuilt, faults
+
+The release bars admit no open row, so the cluster's setup miss and the top's ``tool:`` row on
+the reset into the cluster pins both fail there. The lock check was not applicable in the
+clone, which has no locked limits beside it; ``make ci`` runs it on the project.
+
+``make signoff`` itself, before the stale rows were removed, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - passed
+     - failed
+     - open
+   * - ``beam_cluster``
+     - 25
+     - crossings, electrical (pending rows that nothing failed under any more)
+     - slack
+   * - ``cpt_top``
+     - 26
+     - slack (a pending row that nothing failed under any more)
+     - crossings (the ``tool:`` row), levels

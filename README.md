@@ -9,55 +9,65 @@ top level (`cpt_top`) holds the sample FIFO, the configuration-packet decoder, t
 interpolator with its two knot tables, the measurement packer with its two-port FIFO to the host
 clock, and the timebase port. There are 11 SRAMs: two in each cluster and three at the top.
 
-![beam_cluster after routing](runs/beam_cluster_final.png)
+![cpt_top after routing, with its four beam clusters](runs/cpt_top_final.png)
 
-![cpt_top after routing](runs/cpt_top_final.png)
-
-The design is not signed off. Both levels go through scan, clock trees, the skew schedule,
-routing, an ECO round and GDS, and `signoff run` has been run in full on each, in both modes
-at every corner. Every miss is listed with its figure and cause in `signoff/pending`. The RTL
-is frozen at commit `d7930f6`; since then every clock gate is held open in reset (commit
-`38f8dcf`), and equivalence passes on both levels with it.
+The design is **not signed off**. Both levels are built from a clean checkout to GDS by
+`make signoff`, through scan, clock trees, the skew schedule, routing and a two-round ECO, and
+`signoff run` has been run in full on each, in both modes at every corner. The top meets
+setup and hold everywhere. The cluster misses setup at slow by 0.216 ns on three endpoints of
+its loop engine's divider, so neither level gives SIGNOFF PASS. Every miss is listed with its
+figure and cause in `signoff/pending`. The RTL is frozen at commit `d7930f6`; since then every
+clock gate is held open in reset (commit `38f8dcf`), and equivalence passes on both levels.
 
 ## Targets and results
 
-Cluster figures are from run bc-8 and top figures from run top-11, which is built on bc-8's
-cluster views. Both stand for the flow of commit `1ed3907` (the cluster's stages were carried
-over where that flow leaves their inputs unchanged byte for byte, `runs/beam_cluster_bc8.rst`)
-and were signed off with extracted parasitics, 5% derate and 220 ps setup uncertainty, unless a row names another source. The own
-checks ran on the same layouts with sign-off's parasitics.
+The figures come from one `make signoff` from a clean checkout at commit `a9a458f` (`build/`
+empty at the start, eight threads): run bc-9 for the cluster and run top-12 for the top, built
+on bc-9's views. Sign-off uses extracted parasitics, 5% derate and 220 ps setup uncertainty.
+The own checks ran on the same layouts with sign-off's parasitics.
 
-| target | limit | beam_cluster | cpt_top | source |
+| target | limit | beam_cluster (bc-9) | cpt_top (top-12) | source |
 |---|---|---|---|---|
-| setup, all modes and corners | no violation | -0.866 ns at slow (60 endpoints, func); met at typical and fast and in shift | func -0.072 ns at slow (15 endpoints, interpolator multiplier); shift met | signoff slack |
-| hold, all modes and corners | no violation | met (+0.036 ns at fast) | func met; shift -0.275 ns at slow, -0.147 ns at fast (220 to 304 endpoints from `scan_in[16]` and `adc_i`) | signoff slack |
-| flat timing through the hierarchy | no violation | | func setup -1.039 ns at slow inside `u_cluster1` (the cluster's own step-register path), hold met (+0.012 ns at fast); shift hold -0.427 ns at slow, -0.216 ns at fast from `scan_in[16]` | own check |
-| slew, capacitance, fanout | Liberty and kit limits | 1 capacitance pin over (333 fF); slews met; every port buffered | 1 capacitance pin over (323 fF); slews met; every port buffered | signoff electrical |
-| clk_core insertion delay | 2.7 ns in a partition, 5.1 ns through the hierarchy | 2.626 ns at slow (mean 2.117) | 4.362 ns at slow through the hierarchy (mean 3.829, working target 4.3) | own check |
-| skew apart from scheduled offsets | 0.6 ns per domain | clk_core 0.637 ns at slow (miss), pass at fast | clk_core 0.768 ns at slow (miss); clk_adc 0.027, clk_host 0.163 ns | own check |
-| scheduled offsets | each within 100 ps of intent, at most 1.0 ns | miss at slow: accumulator banks at +0.550 ns mean, 64 of 1,448 pins more than 0.1 ns from +0.50; SRAMs -0.722 and -0.716 ns against -0.80; all pass at fast | pass: knot tables -0.752 and -0.725 ns, FIFO -0.754 ns against -0.80, FIFO `B_CLK` -0.063 ns against 0 (fast -0.321, -0.297, -0.310, -0.019) | own check |
+| setup, all modes and corners | no violation | **-0.216 ns** at slow (3 endpoints, func); met at typical and fast and in shift | met (+0.303 ns) | signoff slack |
+| hold, all modes and corners | no violation | met (+0.057 ns) | met (+0.066 ns), shift included | signoff slack |
+| flat timing through the hierarchy | no violation | | **func setup -0.360 ns** at slow inside `u_cluster2` (the cluster's divider path); func hold and shift met | own check |
+| slew, capacitance, fanout | Liberty and kit limits | met; every port buffered | met; every port buffered | signoff electrical |
+| clk_core insertion delay | 2.7 ns in a partition, 5.1 ns through the hierarchy | 2.669 ns at slow (mean 2.123) | 4.716 ns at slow through the hierarchy (mean 4.154, working target 4.3) | own check |
+| skew apart from scheduled offsets | 0.6 ns per domain | **clk_core 0.607 ns** at slow; fast passes | **clk_core 0.802 ns** at slow; clk_adc 0.028, clk_host 0.072 ns | own check |
+| scheduled offsets | each within 100 ps of intent, at most 1.0 ns | **accumulator banks**: 134 of 1,448 pins more than 0.1 ns from +0.50 at slow (mean +0.530); SRAMs -0.860 and -0.762 ns against -0.80; fast passes | **`u_dyn_table1` -0.678 ns** against -0.80 and **FIFO `B_CLK` -0.125 ns** against 0 at slow; the rest and fast pass | own check, `doc/skew_schedule.rst` |
 | port skew | 1.2 ns | pass | pass (clk_scan in shift included) | signoff clocks |
-| hold buffers | under 8% of cell area | 1.71% | 1.48% | own check |
-| utilisation | 56% | 57.6% (miss: cells grew 23% from synthesis against the 19% allowed for) | 55.8% of the band (pass) | own check |
+| hold buffers | under 8% of cell area | 1.65% | 0.65% | own check, `doc/hold_buffers.rst` |
+| utilisation | 56% | 55.9% | 55.6% of the band | own check |
 | plain channels between clusters | 20 um or less | | 20.0 um | own check |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no TopMetal2 | pass | own check |
-| static IR drop | 1.5% | 0.035% | pass | signoff ir |
-| grid current density | technology LEF DC limits | worst Metal1 rail 14% of its limit | worst Metal1 rail 24% of its limit | own check |
-| DRC | clean | clean | clean | signoff drc |
-| LVS, antennas, routing | clean | clean | clean (cluster inputs not judged: the abstract has no antenna values) | signoff |
-| stricter antenna deck | ratio 220 may stand | worst 202.6, none over 220 | one net at 514.2 (an ECO port buffer driven by a cluster output, no diode) | `runs/antenna_strict.rst` |
+| static IR drop | 1.5% | 0.033% | 0.349% | signoff ir |
+| grid current density | technology LEF DC limits | worst Metal1 rail 13% of its limit | worst Metal1 rail 21% of its limit | own check |
+| DRC, LVS, antennas, routing | clean | clean | clean (cluster inputs not judged: the abstract has no antenna values) | signoff |
 | gate-level simulation | bench passes | pass | pass | signoff gatesim |
-| crossings | every crossing listed and synchronised | fail: chain 2 ends on the reset synchroniser's first stage | fail: chain 16 likewise; the reset into the cluster pins cannot be followed (own check `check-reset-entry` passes) | signoff crossings |
-| scan shift through every chain | no mismatch | 4 chains shift, but chain 2 ends on a synchroniser's first stage (fail) | 20 chains shift, but chains 2, 6, 10, 14 and 16 end on a synchroniser's first stage (fail) | own check |
-| power (workload) | recorded | 48.3 mW | 208.3 mW with the four clusters | signoff power |
-| throughput (`bench_cycles_per_sample`) | 4.0 cycles or less | | 4.00 | signoff bench |
-| mutants | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | 26 of 30 and 20 of 20 | signoff mutants |
-| coverage, lines and branches | 90% each | 99.8% and 99.6% | 99.5% and 99.3% | signoff coverage |
-| cells | 17,000 estimated per cluster and 12,000 of the top's own (80,000 placed in all); 51,000 a cluster allowed | 39,495 logic cells, 53,795 placed | 13,920 logic cells of its own, 20,275 placed; 171,900 with the four clusters | signoff size |
-| die | at most 947.52 x 2,131.92 um and 3,870.24 x 2,430.54 um (frozen outline) | 926.40 x 2,075.22 um | 3,785.76 x 2,381.40 um | signoff goals |
+| crossings | every crossing listed and synchronised | pass | pass, except the reset into the cluster pins, which sign-off cannot follow (own check `check-reset-entry` passes) | signoff crossings |
+| scan shift through every chain | no mismatch | 4 chains pass | 20 chains pass | own check |
+| four-state reset run, clock gates open in reset | no unknown control output | | pass | own check |
+| power (workload) | recorded | 48.3 mW | 208.9 mW with the four clusters | signoff power |
+| throughput (`bench_cycles_per_sample`) | 4.0 cycles or less | 4.00 | 4.00 | signoff bench |
+| mutants, coverage | as locked | pass | pass | signoff |
+| cells | estimated 17,000 a cluster and 12,000 of the top's own, 80,000 placed; at most 51,000 and 36,000 | 39,495 logic cells, 53,575 placed | 13,920 logic cells of its own, 19,954 placed; 171,900 logic and 234,254 placed with the four clusters | signoff size |
+| die | at most 947.52 x 2,131.92 um and 3,870.24 x 2,430.54 um (frozen outline) | 938.40 x 2,105.46 um | 3,833.76 x 2,407.86 um | signoff goals |
 
-The cluster is well above the 17,000 cells of the first estimate; *Pennywort-CPT plan*, Correlator
-lanes and Measured at first synthesis, give the figures.
+The cells are well above the specification's estimates; *Pennywort-CPT plan*, Correlator lanes
+and Measured at first synthesis, give the figures and the difference.
+
+## Release 1.0
+
+Release 1.0 is made from the routed databases of runs bc-9 and top-12, which are not signed
+off. `signoff run --release` on the same build gave:
+
+| level | verdict | open or failed |
+|---|---|---|
+| `beam_cluster` | not released (28 passed) | slack: setup -0.216 ns at slow |
+| `cpt_top` | not released (28 passed) | crossings: the reset into the cluster pins (a `tool:` row); levels: the cluster is not signed off |
+
+`runs/release.rst` holds the runs and their lines. The hand-off views were built with
+`make views` and read back (`make views-readback`, `runs/views_readback.rst`).
 
 ## Layout of the repository
 
@@ -83,37 +93,38 @@ layer map are read, not copied).
 | command | what it does |
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants at both levels, the cluster through global placement with the flow checks, the floorplan check and its failing case, sign-off's early checks at both levels, the four-state run and the clock-gate reset check, each with its failing case |
-| `make` | both levels to GDS and the hand-off views in `build/LEVEL/views/` |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then the own checks (`own-checks-timing`, `own-checks-geometry`, `scan-shift`, `four-state`, `gate-reset`, `check-reset-entry` and their failing cases); it fails at the end if any step failed |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`; `-j2` signs the cluster off while the top is built), then the own checks (`own-checks-timing`, `own-checks-geometry`, `scan-shift`, `four-state`, `gate-reset`, `check-reset-entry`, their failing cases, and the skew schedule and hold-buffer reports); it fails at the end if any step failed |
+| `make views`, `make views-readback` | the hand-off views of both levels in `build/LEVEL/views/` and the reports in `build/views/` (after `make signoff`, whose parasitics the reports read), then each view read back with OpenSTA, OpenROAD and KLayout |
 | `make STAGE-LEVEL` | one stage: synth, floorplan, scan, pdn, tap, gplace, place, cts, skew, repair, groute, route, eco; a stage reruns when the content of its inputs changes |
 
 `build/` holds every generated file; it can be a link to a cache folder.
 
 ## Open items
 
-Each is in `signoff/pending` with its figure.
+Each is in `signoff/pending` with its figure. The cluster's setup and the schedule have had
+three recorded attempts each (runs bc-7, bc-8 and bc-9; `runs/beam_cluster_bc9.rst`).
 
-- Cluster setup misses by 0.866 ns at slow. The worst path runs through one buffer that the
-  ECO's electrical repair sized against an estimate of a net that did not exist yet; once routed
-  it carries 333 fF, which is also the one capacitance miss. A second ECO round on a copy of the
-  result met every electrical limit and left setup at -0.727 ns on the step register's fan-out
-  (`runs/beam_cluster_bc8.rst`). The top's one capacitance miss has the same cause.
-- Shift hold at the top misses by 0.275 ns on the input paths from `scan_in[16]` and `adc_i`
-  into the ADC domain: once routed, the shift balance left the ADC registers later than the mean
-  that the port budgets count from, and the ECO repairs hold in the functional mode only.
-- Crossings fail at both levels because a scan chain ends on a reset synchroniser's first
-  stage, whose D is tied high and which the stitching step did not recognise as a first stage.
-  The rule is fixed in the stitching step for the next rebuild.
-- Sign-off's crossings check cannot follow `rst_core_n` into the hardened clusters (a 'tool:'
-  row). The project's own `make check-reset-entry` stands in: it walks from each cluster's
-  `rst_n` back to the port through buffers only and requires the cluster's own reset crossing
-  to pass.
-- Own checks that miss: the cluster's utilisation is 57.6% (its cells grew 23% from synthesis
-  against the 19% that the floorplan allows), `clk_core` skew is 0.637 ns in the cluster and
-  0.768 ns at the top at slow, the cluster's accumulator offset spreads 0.12 ns around its
-  +0.55 ns mean, flat timing carries the cluster's setup miss and the top's shift hold, and the
-  scan-shift check rejects the chains that end on a reset synchroniser.
-- The kit's stricter antenna deck finds one net at 514.2 at the top, where a port buffer that
-  the ECO adds takes a cluster output with no diode (`runs/antenna_strict.rst`).
-- `signoff` is not signed off at either level; `runs/signoff.csv` holds both levels' figures of
-  runs bc-8 and top-11.
+- Cluster setup misses by 0.216 ns at slow on three `quotient` bits of the loop engine's
+  divider, and by 0.360 ns in flat timing. The path runs through 36 one-drive `rebuffer` cells in
+  a row that the repair stage's setup repair strung on it. The repair stage removes such chains
+  at the top only; enabling the same step for the cluster needs a rebuild of both levels. An
+  ECO round that removed them on the routed database stopped in the incremental global route
+  (GRT-0703).
+- The skew schedule misses at slow: the cluster's accumulator banks spread 0.218 ns around
+  +0.530 ns (134 of 1,448 pins more than 0.1 ns from +0.50), and at the top `u_dyn_table1` lands
+  at -0.678 ns against -0.80 and the measurement FIFO's `B_CLK` at -0.125 ns against 0. The skew
+  stage sets the offsets on placement estimates, and nothing trims them after routing.
+- `clk_core` skew over unscheduled registers is 0.607 ns in the cluster and 0.802 ns at the top
+  at slow, against 0.6 ns.
+- Sign-off's crossings check cannot follow `rst_core_n` into the hardened clusters (a `tool:`
+  row, still so with `signoff` 1.6d). The project's own `make check-reset-entry` stands in: it
+  walks from each cluster's `rst_n` back to the port through buffers only and requires the
+  cluster's own reset crossing to pass.
+- The top is therefore not signed off either: its `levels` item needs the cluster's PASS.
+- Reading the views back showed the cluster's timing model more optimistic than the flat
+  layout at its pins, by up to 0.48 ns for setup and 0.12 ns for hold, and it cannot carry the
+  latency-free bounds or the shift-mode reset path (`runs/views_readback.rst`). Integration should
+  time the chip flat through the clusters.
+- The top's abstract obstructs TopMetal2 over the whole macro, and its supply straps on that
+  layer stop 10 um inside the west and east edges, so the chip's grid can reach them only at the
+  strap ends. This was not tried at chip level.
