@@ -34,7 +34,7 @@ Release runs
 ------------
 
 ``signoff run --release`` on each level of the same build, after the stale pending rows were
-removed (``fddc24d``):
+removed (the cluster's at ``5d6eb2e``, the top's at ``fddc24d``):
 
 .. code-block:: text
 
