@@ -64,3 +64,13 @@ top-11,cpt_top,eco,-0.072,-0.487,-0.275,0,0,313401,sign-off whole run: func setu
 top-11-shift-eco,cpt_top,eco,-0.524,,0.007,,,,trial: the ECO run again on top-11's final database with the shift constraints; shift hold met; func setup worse (u_dyn_interp/capture1 to rate_step); one capacitance pin at 315 fF; not used
 top-11-eco3,cpt_top,eco,-0.017,-0.047,0.020,,,,trial: the two-round ECO of commit f1003f8 on top-11's routed database; shift delay cells resized (ADC 0.42 and host 0.26 ns late to within 0.07 ns); shift hold met; electrical and clocks pass; sign-off slack electrical clocks only (runs/eco_rounds.rst)
 bc-9-chain,beam_cluster,eco,,,,,,,trial: a third ECO round on bc-9's final database that first removes chained repair buffers (109 found); stopped in remove_buffers inside the incremental global route (GRT-0703 no segment connects to the pin position); not used (runs/beam_cluster_bc9.rst)
+bc-9,beam_cluster,place,0.060,0,-0.582,not run,not run,834116,clean-checkout make signoff; core sized for 23% growth; die 938.40 x 2105.46 um; 8 threads
+bc-9,beam_cluster,repair,-0.363,-26.642,0.027,not run,not run,935447,flow estimate
+bc-9,beam_cluster,groute,-0.391,-31.989,0.025,0,not run,937455,flow estimate
+bc-9,beam_cluster,route,-0.522,-8.671,-0.039,0,0,,flow extraction at the start of ECO round 1
+bc-9,beam_cluster,eco,-0.216,-0.567,0.057,0,0,941920,sign-off whole run: setup misses on 3 divider endpoints through a 36-cell rebuffer chain; electrical crossings DRC LVS antenna gatesim mutants IR pass (runs/beam_cluster_bc9.rst)
+top-12,cpt_top,place,0.023,0,-0.581,not run,not run,273327,clean-checkout make signoff on bc-9's views; die 3833.76 x 2407.86 um; 8 threads
+top-12,cpt_top,repair,0.201,0,0.027,not run,not run,304970,34 chained repair buffers removed; 8 shift delay cells
+top-12,cpt_top,groute,0.169,0,0.031,1,not run,308198,flow estimate; one gcell edge over
+top-12,cpt_top,route,0.112,0,0.017,0,0,,flow extraction at the start of ECO round 1
+top-12,cpt_top,eco,0.303,0,0.066,0,0,310863,sign-off whole run: setup and hold met in every mode and corner; electrical clocks DRC LVS antenna gatesim mutants IR pass; crossings open on the reset into the clusters (tool row); levels open (runs/cpt_top_top12.rst)
