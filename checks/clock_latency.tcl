@@ -71,7 +71,7 @@ if {$spef eq ""} {
     estimate_parasitics -placement
     puts "parasitics: estimated from placement"
 }
-foreach clock [lsort [get_full_name [all_clocks]]] {
+foreach clock [lsort [lmap object [all_clocks] {get_full_name $object}]] {
     set mean [mean_clock_arrival $clock]
     if {$mean <= 0.0} {
         fail "$clock has no propagated latency at the registers of $level"
