@@ -10,10 +10,10 @@ top's timing and layout are built from them and a flat check of the chip needs t
 Status
 ------
 
-Both levels are routed: the cluster in run bc-8, and the top in run top-11 on bc-8's views.
-The latency figures below are sign-off's for those runs. The hand-off views of these runs have
-not been built or read back yet. Neither level is signed off (the README gives the open
-items).
+The views come from the clean-checkout ``make signoff`` at commit ``a9a458f``: the cluster is run
+bc-9, and the top is run top-12 on bc-9's views. The top meets setup and hold in every mode and
+corner. The cluster misses setup at slow by 0.216 ns on three endpoints, so neither level is
+signed off. The open items are listed at the end.
 
 Views
 -----
@@ -84,11 +84,11 @@ Layout
      - signal pins
      - supply pins
    * - ``cpt_top``
-     - 3,591.84 x 2,260.44
+     - 3,833.76 x 2,407.86
      - Metal2 and Metal3, on the edges named in *Pennywort-CPT plan*, Pins
      - ``VDD``, ``VSS`` on TopMetal2
    * - ``beam_cluster``
-     - 877.92 x 1,973.16
+     - 938.40 x 2,105.46
      - Metal2, north edge
      - ``VDD``, ``VSS`` on TopMetal1
 
@@ -216,20 +216,20 @@ placement. The script fails on a database without a clock tree
      - mean latency at fast (ns)
    * - ``cpt_top``
      - ``clk_core``
-     - 3.800 (sign-off's mean arrival, run top-11)
-     - 1.645 (sign-off's mean arrival, run top-11)
+     - 4.162 (run top-12)
+     - 1.816 (run top-12)
    * - ``cpt_top``
      - ``clk_adc``
-     - 1.271 (sign-off's mean arrival, run top-11)
-     - 0.544 (sign-off's mean arrival, run top-11)
+     - 1.520 (run top-12)
+     - 0.646 (run top-12)
    * - ``cpt_top``
      - ``clk_host``
-     - 1.464 (sign-off's mean arrival, run top-11)
-     - 0.644 (sign-off's mean arrival, run top-11)
+     - 1.491 (run top-12)
+     - 0.657 (run top-12)
    * - ``beam_cluster``
      - ``clk_core``
-     - 2.119 (sign-off's mean arrival, run bc-8)
-     - 0.897 (sign-off's mean arrival, run bc-8)
+     - 2.124 (run bc-9)
+     - 0.899 (run bc-9)
 
 The top's tree balances its own registers to the clusters' registers, so the top's mean
 ``clk_core`` latency also stands for the cluster registers behind it. The limits and the 4.3 ns
@@ -294,7 +294,7 @@ Every flop of both levels is a scan flop, and the chains are stitched after glob
 (``flow/scan_stitch.tcl``). The top has 20 chains at its ports. Chains 0 to 15 are the clusters'
 own, chain 4c + j being chain j of cluster c, and chains 16 to 19 are the top's. No chain
 crosses a clock domain, so none needs a lockup latch. The lengths below are those of the
-stitching step's report in runs bc-8 and top-11.
+stitching step's report in runs bc-9 and top-12.
 
 .. list-table::
    :header-rows: 1
@@ -306,19 +306,19 @@ stitching step's report in runs bc-8 and top-11.
    * - 0 to 15 (chain j of each cluster)
      - ``beam_cluster``
      - ``clk_core``
-     - 1,911 for j = 0, 1, 2 and 1,910 for j = 3 (bc-8)
+     - 1,911 for j = 0, 1, 2 and 1,910 for j = 3 (bc-9)
    * - 16
      - ``cpt_top``
      - ``clk_adc``
-     - 280 (top-11)
+     - 280 (top-12)
    * - 17
      - ``cpt_top``
      - ``clk_host``
-     - 366 (top-11)
+     - 366 (top-12)
    * - 18, 19
      - ``cpt_top``
      - ``clk_core``
-     - 732 and 731 (top-11)
+     - 732 and 731 (top-12)
 
 All chains shift together, so the longest sets the load: 1,911 cycles of ``clk_scan``, or
 76.4 us at 40 ns.
@@ -364,10 +364,10 @@ and ``test_mode`` held at 0.
 No chain ends on the first stage of a synchroniser, whose value is asynchronous and would reach
 ``scan_out`` with no stage to settle in. Nor does a chain end on a flop without a reset, so that
 ``scan_out`` stays low while the test-mode resets hold the chains clear. The stitching step
-takes a flop for a first stage when its D comes from a port, another flop or a tie cell. The
-tie cell case, which covers the reset synchroniser's first stage, was added after runs bc-8
-and top-11. In those runs chain 2 of every cluster (top chains 2, 6, 10 and 14) and chain 16
-ended on a reset synchroniser's first stage.
+takes a flop for a first stage when its D comes from a port, another flop or a tie cell, which
+covers the reset synchronisers' first stages. In runs bc-9 and top-12 sign-off's crossings
+check finds no chain ending on one, and the own scan-shift simulation passes through all 20
+chains.
 
 Power
 -----
@@ -459,13 +459,13 @@ drop up to the top's TopMetal2 straps is in neither figure.
      - limit
      - worst current density (own check)
    * - ``beam_cluster``
-     - 0.035% (run bc-8)
+     - 0.033% (run bc-9)
      - 1.5%
-     - Metal1 rail at 14% of the technology LEF's DC limit (run bc-8)
+     - Metal1 rail at 13% of the technology LEF's DC limit (run bc-9)
    * - ``cpt_top``
-     - pass (run top-11), the run record gives no figure
+     - 0.349% on ``VSS``, beside the measurement FIFO's input buffers (run top-12)
      - 1.5%
-     - Metal1 rail at 24% of the technology LEF's DC limit (run top-11)
+     - Metal1 rail at 21% of the technology LEF's DC limit (run top-12)
 
 At the top a cluster is fed only where the TopMetal2 straps cross its pins, not over the whole
 pins as in its own sign-off. An estimate with those feed points on bc-7's placed cluster gave
@@ -476,18 +476,18 @@ share, but no routed cluster has been solved with those feed points.
 Antennas at the boundary
 ------------------------
 
-The abstracts that ``write_abstract_lef`` writes carry no antenna values. We read the cluster's
-abstract of run bc-8 and a top abstract from a build before top-11 (top-11's views were not
-built), and neither holds an ``ANTENNA`` statement. A tool one level up therefore cannot see the
+The abstracts that ``write_abstract_lef`` writes carry no antenna values. Neither abstract of
+runs bc-9 and top-12 holds an ``ANTENNA`` statement. A tool one level up therefore cannot see the
 gate area behind an input pin or judge a net that an output pin drives. Sign-off's antenna check
-at the top passes in run top-11 without judging the cluster inputs, and says so.
+at the top passes in run top-12 without judging the cluster inputs, and says so.
 
 The top protects the cluster pins itself. Before global routing its route stage
 (``flow/cpt_top_pre_groute.tcl``) puts an ``sg13g2_antennanp`` beside every cluster input pin and
 beside every gate that a cluster output drives, and detailed placement legalises them. The ECO
 adds cells after that. Its step DIODES AT HARDENED BLOCKS (``flow/eco.tcl``) gives a diode
 within 25 um to each cluster input and each gate on a cluster output's net that has none. That
-step was added after run top-11 and first takes effect in the next build of the top.
+step was added after run top-11. In run top-12 it added 24 diodes in the first round and 4 in
+the second.
 
 The kit's deck, run by sign-off, passes at both levels (bc-8 and top-11). We also run a stricter
 copy of it, in which a diode protects a net only from the layer at which it is already
@@ -516,3 +516,27 @@ pin. We recommend that the chip put a diode beside each ``cpt_top`` input pin th
 a long net, and beside each gate that a ``cpt_top`` output drives over a long net, as the top does
 at its clusters. The 514.2 of top-11 shows what a long net into one small gate reaches without
 one.
+
+Open items
+----------
+
+Neither level is signed off. The items below are listed in ``signoff/pending`` with their
+figures, and the README gives the targets table.
+
+* The cluster misses setup at slow by 0.216 ns on three ``quotient`` bits of its loop engine's
+  divider (run bc-9), and flat timing of the top reads -0.360 ns on the same path. The cluster's
+  timing model therefore carries negative slack inside the block, which no top-level constraint
+  can hide.
+* The skew schedule misses at slow at both levels: the cluster's accumulator banks spread
+  around +0.530 ns against +0.50, ``u_dyn_table1`` lands at -0.678 ns against -0.80 and the
+  measurement FIFO's ``B_CLK`` at -0.125 ns against 0. Every offset is met at fast
+  (*Pennywort-CPT skew schedule*).
+* ``clk_core`` skew over unscheduled registers is 0.607 ns in the cluster and 0.802 ns at the top
+  at slow, against 0.6 ns.
+* Sign-off cannot follow ``rst_core_n`` into the clusters; ``make check-reset-entry`` stands in
+  and passes.
+* The cluster's timing model reads up to 0.48 ns of setup slack and 0.12 ns of hold slack more
+  than the flat layout at the cluster pins, and cannot carry the latency-free bounds
+  (*Read-back of the hand-off views*). The chip should be timed flat through the clusters.
+* The top's TopMetal2 supply straps stop 10 um inside the west and east edges, and its abstract
+  obstructs TopMetal2 over the whole macro (see Power). The chip-level connection was not tried.
