@@ -232,7 +232,10 @@ placement. The script fails on a database without a clock tree
      - 0.899 (run bc-9)
 
 The top's tree balances its own registers to the clusters' registers, so the top's mean
-``clk_core`` latency also stands for the cluster registers behind it. The limits and the 4.3 ns
+``clk_core`` latency also stands for the cluster registers behind it. From the top's
+``clk_core`` port to the cluster registers, the insertion delay is 4.154 ns on average and
+4.716 ns at most at slow, and 1.803 ns and 2.040 ns at fast (own check, run top-12, sign-off's
+parasitics), against 5.1 ns. The chip's clock tree balances against these figures. The limits and the 4.3 ns
 working target at slow are in *Pennywort-CPT plan*, Insertion delay and skew.
 
 Reset
