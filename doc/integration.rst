@@ -512,7 +512,11 @@ connected. Its limit is a cumulative ratio of 200 (Ant.b), and a ratio up to 220
      - the cluster's two in each cluster, and one of the top's own
      - 514.2, from ``u_cluster0`` ``scan_out[1]`` to the ECO's port buffer ``port_buffer11546``,
        which had no diode
-     - over 220, to be cleared by the ECO's diode step
+     - over 220, cleared by the ECO's diode step
+   * - top-12 (top with bc-9's clusters)
+     - six markers in the cluster's cell
+     - 202.5
+     - may stand
 
 The same holds one level up, since the chip's tools see no gate area behind a ``cpt_top`` input
 pin. We recommend that the chip put a diode beside each ``cpt_top`` input pin that it drives over

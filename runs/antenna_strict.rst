@@ -119,3 +119,20 @@ the band to the buffer that the ECO put beside the ``scan_out[1]`` port. The dio
 flow places beside gates that a cluster drives come before global routing, and the ECO's port
 buffers come later, so this gate has none. The ECO must give such a buffer its diode; until
 then the miss stands.
+
+Run top-12
+----------
+
+The top's GDS of run top-12 (with bc-9's clusters, which the top's GDS holds) went through the
+same deck after the ECO gained its diode step. No net is over 220:
+
+.. code-block:: text
+
+   Ant.b_Metal4 .. Ant.b_TopMetal2   202.5 at (120.99, 97.34) and (119.39, 97.34)
+                                     200.1 at (115.23, 349.23) and (117.25, 349.23)
+   Ant.b_Metal3 .. Ant.b_TopMetal2   200.0 at (614.77, 629.62) and (614.77, 628.17)
+
+All six markers lie in the cluster's cell, which the deck reports once for the four instances.
+The port buffer on ``u_cluster0``'s ``scan_out[1]`` now has a diode beside it; the ECO put 24
+diodes at cluster nets in its first round and 4 in its second. The cluster's own GDS of bc-9 was
+not run through the deck on its own.

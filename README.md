@@ -43,6 +43,7 @@ The own checks ran on the same layouts with sign-off's parasitics.
 | static IR drop | 1.5% | 0.033% | 0.349% | signoff ir |
 | grid current density | technology LEF DC limits | worst Metal1 rail 13% of its limit | worst Metal1 rail 21% of its limit | own check |
 | DRC, LVS, antennas, routing | clean | clean | clean (cluster inputs not judged: the abstract has no antenna values) | signoff |
+| stricter antenna deck | ratio 220 may stand | worst 202.5, none over 220 (in the top's GDS) | none over 220 | `runs/antenna_strict.rst` |
 | gate-level simulation | bench passes | pass | pass | signoff gatesim |
 | crossings | every crossing listed and synchronised | pass | pass, except the reset into the cluster pins, which sign-off cannot follow (own check `check-reset-entry` passes) | signoff crossings |
 | scan shift through every chain | no mismatch | 4 chains pass | 20 chains pass | own check |
