@@ -542,8 +542,9 @@ figures, and the README gives the targets table.
   at slow, against 0.6 ns.
 * Sign-off cannot follow ``rst_core_n`` into the clusters; ``make check-reset-entry`` stands in
   and passes.
-* The cluster's timing model reads up to 0.48 ns of setup slack and 0.12 ns of hold slack more
-  than the flat layout at the cluster pins, and cannot carry the latency-free bounds
-  (*Read-back of the hand-off views*). The chip should be timed flat through the clusters.
+* The cluster's timing model of run bc-9 reads up to 0.41 ns of setup slack and 0.12 ns of hold
+  slack more than the flat layout at the cluster pins at slow, and cannot carry the
+  latency-free bounds (*Read-back of the hand-off views*). The chip should be timed flat through
+  the clusters. The LEF and GDS read-backs pass.
 * The top's TopMetal2 supply straps stop 10 um inside the west and east edges, and its abstract
   obstructs TopMetal2 over the whole macro (see Power). The chip-level connection was not tried.

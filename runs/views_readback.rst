@@ -167,6 +167,30 @@ as in the netlist, and each of its own cells (23 on bc-7, 26 on bc-8) holds the 
 layer and the same instances as in the cluster's GDS. Read against bc-7's cluster GDS, top-11's
 GDS fails that comparison, as it must.
 
+Views of bc-9 and top-12
+------------------------
+
+The views of the clean-checkout run were built with ``make views-beam_cluster views-cpt_top``
+and read with ``make -o views views-readback`` at eight threads. The skew schedule document
+failed on its misses, so ``views`` itself was left out of the read-back's goals.
+
+.. code-block:: text
+
+   setup bound      68 paths, hier-flat +1.750 to +2.087 ns, 68 over +0.050 ns
+   setup clocked   428 paths, hier-flat +0.008 to +0.412 ns, 372 over +0.050 ns
+   hold clocked    428 paths, hier-flat -0.211 to +0.119 ns, 69 over +0.050 ns
+   VIEWS TIMING FAIL: 3 failures, 924 paths, hier-flat from -0.211 to +2.087 ns (func, slow_1p08V_125C)
+   VIEWS TIMING FAIL: 2 failures, 924 paths, hier-flat from -0.152 to +0.916 ns (func, fast_1p32V_m40C)
+   VIEWS TIMING FAIL: 3 failures, 860 paths, hier-flat from -0.211 to +5.789 ns (shift, slow_1p08V_125C)
+   VIEWS TIMING FAIL: 2 failures, 860 paths, hier-flat from -0.152 to +2.330 ns (shift, fast_1p32V_m40C)
+   VIEWS LEF PASS: 7 LEFs read, abstracts of beam_cluster and cpt_top
+   VIEWS GDS PASS: build/cpt_top/views/cpt_top.gds, every cell defined and filled, beam_cluster as in build/beam_cluster/views/beam_cluster.gds
+
+The picture is that of bc-8 and top-11: the model is optimistic by up to 0.41 ns for clocked
+setup and 0.12 ns for hold at slow, and the latency-free bounds and the shift-mode reset path
+cannot be carried by it. The abstracts measure 938.40 x 2,105.46 um and 3,833.76 x
+2,407.86 um, as placed. At fast the clocked hold paths are all within 0.05 ns.
+
 Failing case
 ------------
 

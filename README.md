@@ -67,8 +67,9 @@ off. `signoff run --release` on the same build gave:
 | `beam_cluster` | not released (28 passed) | slack: setup -0.216 ns at slow |
 | `cpt_top` | not released (28 passed) | crossings: the reset into the cluster pins (a `tool:` row); levels: the cluster is not signed off |
 
-`runs/release.rst` holds the runs and their lines. The hand-off views were built with
-`make views` and read back (`make views-readback`, `runs/views_readback.rst`).
+`runs/release.rst` holds the runs and their lines. The hand-off views of the same build were read
+back once: the LEFs into OpenROAD and the top's GDS with the cluster's in KLayout pass, and
+timing the top with the cluster's model fails against flat timing (`runs/views_readback.rst`).
 
 ## Layout of the repository
 
@@ -122,10 +123,11 @@ three recorded attempts each (runs bc-7, bc-8 and bc-9; `runs/beam_cluster_bc9.r
   walks from each cluster's `rst_n` back to the port through buffers only and requires the
   cluster's own reset crossing to pass.
 - The top is therefore not signed off either: its `levels` item needs the cluster's PASS.
-- Reading the views back showed the cluster's timing model more optimistic than the flat
-  layout at its pins, by up to 0.48 ns for setup and 0.12 ns for hold, and it cannot carry the
-  latency-free bounds or the shift-mode reset path (`runs/views_readback.rst`). Integration should
-  time the chip flat through the clusters.
+- Reading the views back (`make views-readback`) fails on timing: at the cluster pins the
+  cluster's timing model is more optimistic than the flat layout, by up to 0.41 ns for setup and
+  0.12 ns for hold at slow, and it cannot carry the latency-free bounds or the shift-mode reset
+  path (`runs/views_readback.rst`). Integration should time the chip flat through the clusters.
+  The LEF and GDS read-backs pass.
 - The top's abstract obstructs TopMetal2 over the whole macro, and its supply straps on that
   layer stop 10 um inside the west and east edges, so the chip's grid can reach them only at the
   strap ends. This was not tried at chip level.
