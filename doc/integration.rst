@@ -48,6 +48,13 @@ the routed database ``build/LEVEL/final.odb``. The GDS is streamed from its DEF 
      - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
      - ``write_sdc`` in ``flow/views.tcl``
 
+``make views`` also writes the skew schedule and the hold-buffer report into ``build/views/``
+from the own timing checks, which read sign-off's parasitics, so it follows ``make signoff``.
+The copies of runs bc-9 and top-12 are *Pennywort-CPT skew schedule* and *Pennywort-CPT hold
+buffers*. ``make views-readback`` reads each view once: the LEFs into OpenROAD, the top's GDS
+with the cluster's in KLayout, and the top timed in OpenSTA with the cluster's models against
+flat timing of the same layout at every cluster pin (*Read-back of the hand-off views*).
+
 The netlists are the scan-inserted ones, with the chains stitched at placement. The top's own
 flow reads the cluster's abstract and timing models from ``build/beam_cluster/abstract/``
 (``make abstract-beam_cluster``), written by the same script.
