@@ -88,3 +88,14 @@ buffers found) stopped in ``remove_buffers`` inside the incremental global route
    [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
 
 So the chains must go before routing, at the repair stage.
+
+At global route
+~~~~~~~~~~~~~~~
+
+The repair stage was run again from bc-9's clock-tree database with the chain removal enabled
+for the cluster (trial bc-9-chains, a copy of the flow outside the repository). It removed 109
+chained repair buffers and repaired again by sizing. At global route the worst path is the same
+as bc-9's, from ``u_slot_seq/slot[3]`` to the dump's ``beam_overflow`` registers, at -0.391 ns,
+and TNS moved from -32.0 to -30.4 ns; bc-9's worst-path report held 70 rebuffer cells and the
+trial's none. The trial was not routed, so its effect on the divider path after the ECO is not
+known. The change is not committed, because no routed run stands behind it.

@@ -74,3 +74,4 @@ top-12,cpt_top,repair,0.201,0,0.027,not run,not run,304970,34 chained repair buf
 top-12,cpt_top,groute,0.169,0,0.031,1,not run,308198,flow estimate; one gcell edge over
 top-12,cpt_top,route,0.112,0,0.017,0,0,,flow extraction at the start of ECO round 1
 top-12,cpt_top,eco,0.303,0,0.066,0,0,310863,sign-off whole run: setup and hold met in every mode and corner; electrical clocks DRC LVS antenna gatesim mutants IR pass; crossings open on the reset into the clusters (tool row); levels open (runs/cpt_top_top12.rst)
+bc-9-chains,beam_cluster,groute,-0.391,-30.378,0.025,0,not run,936450,trial: bc-9's repair stage again from its skew database with chain removal enabled for the cluster (109 chained repair buffers removed); worst path unchanged (u_slot_seq/slot[3] to u_dump beam_overflow); not routed (runs/beam_cluster_bc9.rst)
