@@ -21,9 +21,10 @@ clock gate is held open in reset (commit `38f8dcf`), and equivalence passes on b
 
 ## Targets and results
 
-The figures come from one `make signoff` from a clean checkout at commit `a9a458f` (`build/`
-empty at the start, eight threads): run bc-9 for the cluster and run top-12 for the top, built
-on bc-9's views. Sign-off uses extracted parasitics, 5% derate and 220 ps setup uncertainty.
+The figures come from the clean-checkout `make signoff` that finished at commit `a9a458f`
+(`build/` empty at the start, eight threads): run bc-9 for the cluster and run top-12 for the
+top, built on bc-9's views. The run was restarted three times on faults of the Makefile, which
+changed no stage's inputs; `runs/release.rst` records how. Sign-off uses extracted parasitics, 5% derate and 220 ps setup uncertainty.
 The own checks ran on the same layouts with sign-off's parasitics.
 
 | target | limit | beam_cluster (bc-9) | cpt_top (top-12) | source |
