@@ -198,6 +198,242 @@ if {[$block findInst u_clkmux_adc/u_mux] ne "NULL"} {
     delete_clock [get_clocks shift_probe]
 }
 
+# SCHEDULE TRIM
+# The skew stage sets each offset of the skew schedule on placement estimates. Routed and
+# extracted, the offsets moved: at run bc-9 the accumulator banks of lane 0 landed 0.08 to
+# 0.10 ns late against +0.50 ns and those of lane 1 up to 0.05 ns early; at run top-12
+# u_dyn_table1 landed at -0.678 ns against -0.80 and the FIFO's B_CLK at -0.125 ns against 0.
+# Here each tap's offset (the mean slow arrival of the clock pins behind it, less the mean of
+# the clock's unscheduled registers, as the skew stage counts it) is brought towards its
+# intent by resizing the delay cells ahead of the tap, one cell at a time. The table holds
+# rough slow delays of each cell into a light load; it only orders the candidates, and each
+# change is measured and kept only if it brings the offset nearer. A tap still more than
+# 0.06 ns early once no resize helps gets one more delay cell, which adds about 0.1 ns at
+# the least: on bc-9's routed database a buffer beside a pin 0.056 ns early left it 0.058 ns
+# late. The slow corner decides, as in the skew stage; the fast offsets follow from the
+# same cells.
+set trim_cells {sg13g2_dlygate4sd3_1 0.56 sg13g2_dlygate4sd2_1 0.29 sg13g2_dlygate4sd1_1 0.20
+    sg13g2_buf_2 0.10 sg13g2_buf_4 0.08 sg13g2_buf_8 0.07}
+set trim_rows {}
+set handle [open constraints/$level.skew]
+foreach line [split [read $handle] \n] {
+    if {[regexp {^\s*(#|$)} $line]} continue
+    set fields [split $line \t]
+    if {[llength $fields] != 6} {
+        error "schedule line has [llength $fields] fields, not 6: $line"
+    }
+    if {[lindex $fields 0] eq "pins"} continue
+    lappend trim_rows $fields
+}
+close $handle
+
+proc trim_db_name {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+proc trim_sta_name {name} {
+    return [string map {\\[ [ \\] ]} $name]
+}
+proc trim_output {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+# The row's clock pins behind a tap: the tap itself, or those reached from the tap's cell
+# through clock buffers, inverters and clock gates
+proc trim_served {tap_iterm row_pins} {
+    set tap_name [trim_sta_name "[[$tap_iterm getInst] getName]/[[$tap_iterm getMTerm] getName]"]
+    if {[dict exists $row_pins $tap_name]} {
+        return [list $tap_name]
+    }
+    set served {}
+    set front [list [$tap_iterm getInst]]
+    set seen [dict create]
+    while {[llength $front]} {
+        set next {}
+        foreach inst $front {
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+                foreach sink [[$iterm getNet] getITerms] {
+                    if {![$sink isInputSignal]} continue
+                    set sink_inst [$sink getInst]
+                    set name [trim_sta_name "[$sink_inst getName]/[[$sink getMTerm] getName]"]
+                    if {[dict exists $row_pins $name]} {
+                        lappend served $name
+                    } elseif {[regexp {^sg13g2_(buf|inv|dlygate|slgcp|lgcp)} [[$sink_inst getMaster] getName]]
+                            && ![dict exists $seen [$sink_inst getName]]} {
+                        dict set seen [$sink_inst getName] 1
+                        lappend next $sink_inst
+                    }
+                }
+            }
+        }
+        set front $next
+    }
+    return $served
+}
+# The schedule's delay cells ahead of a tap, nearest the tap first
+proc trim_chain {tap_iterm} {
+    set chain {}
+    set net [$tap_iterm getNet]
+    while {1} {
+        set driver [trim_output $net]
+        if {$driver eq "" || ![regexp {skew_delay_|trim_delay_} [[$driver getInst] getName]]} break
+        lappend chain [$driver getInst]
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return $chain
+}
+proc trim_mean {names} {
+    sta::arrivals_invalid
+    sta::worst_slack_cmd max
+    set sum 0.0
+    foreach name $names {
+        set arrival [::clock_arrival::at_vertex [lindex [[get_pins $name] vertices] 0] rise]
+        set sum [expr {$sum + [dict get [lindex [dict values $arrival] 0] slow] * 1e9}]
+    }
+    return [expr {$sum / [llength $names]}]
+}
+# Brings the mean offset of the served pins behind a tap pin towards the intent, and
+# returns the offset reached
+set trimmed 0
+proc trim_tap {label tap_iterm served reference intent} {
+    global trim_cells trimmed eco_round block
+    set tap [get_pins [trim_sta_name "[[$tap_iterm getInst] getName]/[[$tap_iterm getMTerm] getName]"]]
+    set offset [expr {[trim_mean $served] - $reference}]
+    set start $offset
+    for {set step 0} {$step < 6 && abs($offset - $intent) > 0.04} {incr step} {
+        set error [expr {$offset - $intent}]
+        # Resizes whose table change has the right sign and does not pass the intent by
+        # more than 0.03 ns, the largest first
+        set moves {}
+        foreach inst [trim_chain $tap_iterm] {
+            set master [[$inst getMaster] getName]
+            if {![dict exists $trim_cells $master]} continue
+            dict for {candidate delay} $trim_cells {
+                set change [expr {$delay - [dict get $trim_cells $master]}]
+                if {$change * $error >= 0 || abs($change) > abs($error) + 0.03} continue
+                lappend moves [list $inst $candidate $change]
+            }
+        }
+        set moves [lsort -decreasing -command {apply {{a b} {
+            expr {abs([lindex $a 2]) < abs([lindex $b 2]) ? -1 : abs([lindex $a 2]) > abs([lindex $b 2])}}}} $moves]
+        set kept 0
+        foreach move [lrange $moves 0 2] {
+            lassign $move inst candidate change
+            set previous [[$inst getMaster] getName]
+            replace_cell [$inst getName] $candidate
+            set measured [expr {[trim_mean $served] - $reference}]
+            if {abs($measured - $intent) < abs($offset - $intent) - 0.005} {
+                puts [format "%s: %s %s from %s to %s, %.3f to %.3f ns" \
+                    $label [get_full_name $tap] [$inst getName] $previous $candidate $offset $measured]
+                set offset $measured
+                set kept 1
+                incr trimmed
+                break
+            }
+            replace_cell [$inst getName] $previous
+        }
+        if {$kept} continue
+        # No resize helps: a tap that is still early gets a delay cell beside it
+        if {$offset - $intent < -0.06} {
+            set best ""
+            dict for {candidate delay} $trim_cells {
+                if {$delay > $intent - $offset + 0.03} continue
+                if {$best eq "" || $delay > [dict get $trim_cells $best]} {
+                    set best $candidate
+                }
+            }
+            if {$best ne ""} {
+                set box [$tap_iterm getBBox]
+                set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+                set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+                incr trimmed
+                insert_buffer -buffer_cell $best -net [get_nets -of_objects $tap] -load_pins [list $tap] \
+                    -location [list $x $y] -buffer_name trim_delay_${eco_round}_$trimmed \
+                    -net_name trim_net_${eco_round}_$trimmed
+                set measured [expr {[trim_mean $served] - $reference}]
+                puts [format "%s: %s gets %s, %.3f to %.3f ns" $label [get_full_name $tap] $best $offset $measured]
+                set offset $measured
+                continue
+            }
+        }
+        break
+    }
+    puts [format "%s: %s, %d pins, %.3f ns against %.2f (was %.3f)" \
+        $label [get_full_name $tap] [llength $served] $offset $intent $start]
+    return $offset
+}
+
+if {[llength $trim_rows]} {
+    # Every scheduled pin, and the reference of each clock
+    set trim_scheduled [dict create]
+    foreach row $trim_rows {
+        foreach pin [get_pins [lindex $row 0]] {
+            dict set trim_scheduled [get_full_name $pin] 1
+        }
+    }
+    set trim_reference [dict create]
+    set trim_clock_pins [dict create]
+    dict for {clock pins} [::clock_arrival::latencies] {
+        set times {}
+        dict for {pin corners} $pins {
+            dict set trim_clock_pins [get_full_name $pin] $clock
+            if {[dict exists $trim_scheduled [get_full_name $pin]]} continue
+            lappend times [expr {[dict get $corners slow] * 1e9}]
+        }
+        if {[llength $times]} {
+            dict set trim_reference $clock [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        }
+    }
+    set trim_taps [dict create]
+    foreach row $trim_rows {
+        lassign $row pattern path slow fast taps reason
+        set row_pins [dict create]
+        foreach pin [get_pins $pattern] {
+            dict set row_pins [get_full_name $pin] 1
+        }
+        foreach tap [get_pins $taps] {
+            dict set trim_taps [get_full_name $tap] 1
+            set tap_iterm [$block findITerm [trim_db_name [get_full_name $tap]]]
+            set served [trim_served $tap_iterm $row_pins]
+            if {![llength $served]} {
+                error "schedule trim: no pin of $pattern behind [get_full_name $tap]"
+            }
+            set clock [dict get $trim_clock_pins [lindex $served 0]]
+            trim_tap "schedule trim" $tap_iterm $served [dict get $trim_reference $clock] $slow
+        }
+    }
+
+    # CLOCK GATE BALANCE
+    # The tree builder balances gated branches against free ones coarsely. Routed, the loop
+    # engine's gated registers reached a mean of 1.871 ns against 2.023 ns for the cluster's
+    # unscheduled registers at slow, the earliest at 1.636 ns, which set the cluster's clk_core
+    # spread of 0.607 ns against the specification's 0.6 (run bc-9). Each clock gate outside
+    # the schedule whose registers' mean lies more than 0.1 ns ahead of its clock's is brought
+    # to that mean by the same steps, at its clock input. Late gates are left as they are.
+    foreach inst [$block getInsts] {
+        if {![regexp {^sg13g2_(slgcp|lgcp)} [[$inst getMaster] getName]]} continue
+        set gate_iterm [$inst findITerm CLK]
+        if {[dict exists $trim_taps [trim_sta_name "[$inst getName]/CLK"]]} continue
+        set served {}
+        set behind [dict remove $trim_clock_pins [trim_sta_name "[$inst getName]/CLK"]]
+        foreach name [trim_served $gate_iterm $behind] {
+            if {![dict exists $trim_scheduled $name]} {
+                lappend served $name
+            }
+        }
+        if {![llength $served]} continue
+        set clock [dict get $trim_clock_pins [lindex $served 0]]
+        set reference [dict get $trim_reference $clock]
+        if {[trim_mean $served] - $reference >= -0.1} continue
+        trim_tap "gate balance" $gate_iterm $served $reference 0.0
+    }
+    puts "schedule trim and gate balance: $trimmed changes"
+}
+
 # Buffers are placed just inside the core from their port
 set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]

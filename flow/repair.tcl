@@ -49,9 +49,11 @@ repair_timing -setup -setup_margin 0.3 -skip_last_gasp
 # At the top, this repair strung 37 rebuffer cells in a row on one interpolator path
 # (u_dyn_interp/target_epoch, run top-8), which then set the worst slack at global route.
 # There such chains are removed and the paths repaired again by sizing alone, as at
-# placement. The cluster's routed run bc-7 was built without this step; it joins the
-# cluster's next rebuild.
-set remove_chains [dict create beam_cluster 0 cpt_top 1]
+# placement. The cluster kept its chains until run bc-9, where 36 of them in a row on a
+# divider path (u_engine/u_divide/phase to quotient, about 4 ns) set the signed-off setup
+# miss of -0.216 ns; an ECO on the routed database cannot remove them (GRT-0703), so both
+# levels remove them here.
+set remove_chains [dict create beam_cluster 1 cpt_top 1]
 if {[dict get $remove_chains $level]} {
     set chained {}
     foreach inst [[ord::get_db_block] getInsts] {

@@ -169,14 +169,20 @@ proc early_candidates {clock target tap_x tap_y} {
 }
 
 # Each attempt builds the chain from one candidate and keeps it if the pin lands within
-# 80 ps of the intent, or ahead of it. Otherwise the chain is taken out again and the next
+# 80 ps of its aim, or ahead of it. Otherwise the chain is taken out again and the next
 # candidate at least 0.2 ns further upstream is tried.
+# The aim lies a reserve ahead of the intent, which the delay cells below then make up.
+# Routed, the pins moved from their placement estimates by up to 0.17 ns (run top-12:
+# u_dyn_table1 from -0.849 to -0.678 ns), and the ECO trims each offset by resizing those
+# cells, which it can do in both directions only where there are such cells.
+set reserve 0.25
 set tapped 0
 foreach row $schedule {
     lassign $row pattern path slow fast taps reason
     if {$slow >= 0} continue
     set clock [clock_of [pins_of $pattern]]
     set reference [dict get [reference_latency $scheduled $clock] slow]
+    set slow [expr {$slow - $reserve}]
     set target [expr {$reference + $slow}]
     foreach tap [pins_of $taps] {
         set iterm [$block findITerm [db_name $tap]]
