@@ -28,18 +28,47 @@ set probe {
             read_spef -corner $corner $spef
             sta::set_path_divider /
         }
+        # The FREE figures leave out the registers that the level's skew schedule moves on
+        # purpose, as the skew check counts
+        set patterns {}
+        set schedule constraints/$::env(LEVEL).skew
+        if {[file exists $schedule]} {
+            set handle [open $schedule]
+            foreach line [split [read $handle] \n] {
+                if {[regexp {^\s*(#|$)} $line]} continue
+                set pattern [lindex [split $line \t] 0]
+                if {$pattern ne "pins"} {
+                    lappend patterns $pattern
+                }
+            }
+            close $handle
+        }
         set times {}
+        set free {}
         dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
             dict for {pin corners} $pins {
+                set name [get_full_name $pin]
+                set scheduled 0
+                foreach pattern $patterns {
+                    if {[string match $pattern $name]} {
+                        set scheduled 1
+                        break
+                    }
+                }
                 dict for {corner time} $corners {
                     dict lappend times [list $clock $corner] [expr {$time * 1e9}]
+                    if {!$scheduled} {
+                        dict lappend free [list $clock $corner] [expr {$time * 1e9}]
+                    }
                 }
             }
         }
-        dict for {key values} $times {
-            puts [format "REGISTERS %s %s %.4f %.4f %.4f %d" {*}$key \
-                [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
-                [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [llength $values]]
+        foreach {kind found} [list REGISTERS $times FREE $free] {
+            dict for {key values} $found {
+                puts [format "%s %s %s %.4f %.4f %.4f %d" $kind {*}$key \
+                    [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+                    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [llength $values]]
+            }
         }
         foreach inst [[ord::get_db_block] getInsts] {
             if {[[$inst getMaster] getName] ni $hard_blocks} continue
@@ -66,8 +95,8 @@ proc run_probe {level database {spefs {}}} {
         PROBE_SPEF=[join $spefs] TIMING_VIEW=1 openroad -no_init -no_splash << $probe 2>@ stderr]
     set found {}
     foreach line [split $text \n] {
-        if {[regexp {^REGISTERS (\S+) (\S+) (\S+) (\S+) (\S+) (\d+)$} $line -> clock corner mean least greatest count]} {
-            dict set found registers $clock $corner [list $mean $least $greatest $count]
+        if {[regexp {^(REGISTERS|FREE) (\S+) (\S+) (\S+) (\S+) (\S+) (\d+)$} $line -> kind clock corner mean least greatest count]} {
+            dict set found [string tolower $kind] $clock $corner [list $mean $least $greatest $count]
         } elseif {[regexp {^PIN (\S+) (\S+) (\S+) (\S+)$} $line -> pin clock corner time]} {
             dict set found pins $pin $corner $time
         }
@@ -91,10 +120,18 @@ set spefs {}
 foreach corner {slow_1p08V_125C fast_1p32V_m40C} {
     lappend spefs $::env(BUILD)/$cluster/abstract/${cluster}_$corner.spef
 }
-set inside [dict get [run_probe $cluster $cluster_database $spefs] registers clk_core]
+# The top's registers are balanced against the cluster's unscheduled registers. With the
+# accumulator banks (+0.50 ns) counted, the mean read 0.09 ns late, and routed, the top's
+# registers sat that much after the cluster's (runs bc-9 and top-12, flat clock skew).
+set probed [run_probe $cluster $cluster_database $spefs]
+set inside [dict get $probed registers clk_core]
+set inside_free [dict get $probed free clk_core]
 puts "$cluster register latency from $cluster_database (mean, least, greatest):"
 dict for {corner figures} $inside {
     puts [format "  %-5s %.3f %.3f %.3f ns over %d registers" $corner {*}$figures]
+}
+dict for {corner figures} $inside_free {
+    puts [format "  %-5s %.3f %.3f %.3f ns over %d unscheduled registers" $corner {*}$figures]
 }
 set handle [open $::env(BUILD)/$cluster/abstract/${cluster}_$corner_name.lib]
 set view [read $handle]
@@ -340,7 +377,8 @@ set_propagated_clock [all_clocks]
 detailed_placement
 
 # BALANCE
-# Cluster registers sit at the trunk latency of their pin plus the cluster's own mean.
+# Cluster registers sit at the trunk latency of their pin plus the mean of the cluster's own
+# unscheduled registers.
 # Delay cells go in ahead of each top tap until its registers' mean meets that figure.
 proc tap_of {iterm tap_drivers} {
     while {[set driver [driver_of [$iterm getNet]]] ne ""} {
@@ -365,7 +403,7 @@ foreach net $top_taps {
 # Delays are calculated afresh, since the incremental tolerance left by the tree builder
 # drifts by 0.05 ns along a chain of delay cells
 proc measure_balance {} {
-    global cluster_pins inside tap_drivers block
+    global cluster_pins inside_free tap_drivers block
     sta::delays_invalid
     set registers [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk_core]
     set pin_times {}
@@ -375,7 +413,7 @@ proc measure_balance {} {
         dict set pin_times [[$iterm getInst] getName] [expr {[lindex [dict values $arrival] 0] * 1e9}]
     }
     set pin_mean [expr {[tcl::mathop::+ {*}[dict values $pin_times]] / [dict size $pin_times]}]
-    set target [expr {$pin_mean + [lindex [dict get $inside slow] 0]}]
+    set target [expr {$pin_mean + [lindex [dict get $inside_free slow] 0]}]
     set groups {}
     dict for {pin corners} $registers {
         set time [expr {[lindex [dict values $corners] 0] * 1e9}]
@@ -564,11 +602,11 @@ puts $handle [format "  %-22s %7s %7s" pin slow fast]
 dict for {pin corners} [dict get $top pins] {
     puts $handle [format "  %-22s %7.3f %7.3f" $pin [dict get $corners slow] [dict get $corners fast]]
 }
-puts $handle "\nMean clk_core latency of the cluster and top registers (ns)"
+puts $handle "\nMean clk_core latency of the cluster's unscheduled registers and of the top's (ns)"
 puts $handle [format "  %-6s %7s %7s %8s %7s %10s" corner pins inside cluster top difference]
 foreach corner {slow fast} {
     set pin_mean [mean [lmap corners [dict values [dict get $top pins]] {dict get $corners $corner}]]
-    set inside_mean [lindex [dict get $inside $corner] 0]
+    set inside_mean [lindex [dict get $inside_free $corner] 0]
     set top_mean [lindex [dict get $top registers clk_core $corner] 0]
     puts $handle [format "  %-6s %7.3f %7.3f %8.3f %7.3f %+10.3f" $corner $pin_mean $inside_mean \
         [expr {$pin_mean + $inside_mean}] $top_mean [expr {$top_mean - $pin_mean - $inside_mean}]]
