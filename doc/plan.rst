@@ -242,8 +242,15 @@ host logic at the block's mean arrival (see Timing budgets). The trunk runs abou
 east pin to the band centre and about 1.2 mm on to the farthest tap at ``u_cluster0``.
 
 Skew stays within 0.6 ns per domain, apart from scheduled offsets. The top's registers are
-balanced to the clusters' registers, taking each cluster's internal latency from its timing view.
-Registers on port paths stay close to the mean arrival, so no offset is scheduled on them.
+balanced to the clusters' unscheduled registers: the top's tree stage measures their mean
+latency on the routed cluster, leaving out the registers that the cluster's schedule moves
+(with the accumulator banks counted, the mean read 0.10 ns late, and the routed top's registers
+sat 0.09 ns after the clusters', runs bc-9 and top-12). The tree builder balances gated
+branches against free ones coarsely: routed, the loop engine's gated registers sat 0.24 ns
+ahead of the cluster's mean (run bc-9). So the ECO, on extracted parasitics, puts delay cells
+ahead of each clock gate whose registers lie more than 0.1 ns ahead of their clock's mean,
+until they meet it. Registers on port paths stay close to the mean arrival, so no offset is
+scheduled on them.
 
 Shift-mode balance
 ~~~~~~~~~~~~~~~~~~
@@ -262,7 +269,12 @@ Scheduled offsets
 ~~~~~~~~~~~~~~~~~
 
 An offset is at most 1.0 ns, has a written reason, and is applied after the tree by a script:
-``insert_buffer -load_pins`` for a late offset, an upstream tap plus trim for an early one. The
+``insert_buffer -load_pins`` for a late offset, an upstream tap plus trim for an early one.
+The skew stage works on placement estimates, and routed offsets moved from them by up to
+0.17 ns (``u_dyn_table1``, run top-12). So the stage aims each early tap 0.25 ns ahead of its
+intent and makes up the rest with delay cells, and the ECO trims every offset on extracted
+parasitics: it resizes those cells one at a time while that brings the offset nearer its
+intent, and adds a delay cell beside a pin still more than 0.06 ns early. The
 schedule lists each offset's clock pin, the path it serves and its intended and achieved value at
 slow and at fast. Each achieved value must lie within 100 ps of its intent. The offsets are made
 of kit buffers, whose delay at fast is about 0.45 of that at slow (``sg13g2_buf_4``, 0.108 ns

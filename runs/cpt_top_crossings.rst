@@ -175,3 +175,21 @@ with ``test_mode`` in front of ``u_cluster2/rst_n``, and the check then fails wi
 cluster report whose ``reset/rst_n`` fails and on a missing report. The check does not compare
 the cluster report's inputs with the cluster's current layout, which the sign-off levels check
 does.
+
+The reset row tried again
+-------------------------
+
+On 2026-12-25 ``signoff run signoff/cpt_top.toml --only crossings -v`` (``signoff`` 1.6d) was run
+again on top-12's build, after the guide's note to try every ``tool:`` row again. The row still
+fails, with the same line as before:
+
+.. code-block:: text
+
+   fail reset/rst_core_n: rst_core_n reaches u_cluster0.rst_n, which is no flip-flop,
+   rst_core_n reaches u_cluster1.rst_n, which is no flip-flop, rst_core_n reaches
+   u_cluster2.rst_n, which is no flip-flop and 1 more
+
+The ``[[crossing]]`` entry names ``to = ["u_cluster*.rst_n"]`` with scheme ``reset``; the check
+takes the hardened clusters' ``rst_n`` pins as ends that are no flip-flop, and *signoff help
+levels* and *signoff help logic* describe no key that lets it follow a reset into a hardened
+block. The row stays a ``tool:`` row, and ``make check-reset-entry`` stands in.

@@ -289,7 +289,9 @@ def document(levels, runs, measured, pins_name):
                  f"(``make skew-schedule-document``) from the final routed databases of {run_text}, "
                  f"at commit {commit()}. Edit the schedules in ``constraints/LEVEL.skew``, not this file.")
     lines.append("")
-    lines.append("The skew stage moves a few clock pins away from the balanced tree on purpose. Each one "
+    lines.append("The skew stage moves a few clock pins away from the balanced tree on purpose, on "
+                 "placement estimates, and the ECO stage trims each offset on extracted parasitics by "
+                 "resizing or adding delay cells ahead of its pins. Each one "
                  "serves a named path and has a written reason. An offset is the clock arrival at the pin "
                  "less the mean arrival of the unscheduled registers of the same clock, at the same corner, "
                  "and each arrival is the midpoint of the early and late rising arrivals. The arrivals are "
