@@ -481,7 +481,13 @@ set_dont_touch $held_cells
 set_dont_use {sg13g2_buf_1 sg13g2_inv_1}
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -skip_last_gasp
-repair_timing -hold -hold_margin 0.03 -allow_setup_violations
+# Hold repair in the cluster may not cost setup. At run bc-10 the trim and the gate balance
+# made some captures later, and hold repair, allowed to cost setup, put a 0.63 ns delay cell
+# on the stem of u_slot_seq/slot[3] to mend a hold path into the loop engine or an
+# accumulator; that stem also feeds the dump's beam sums, whose setup then fell from met (the
+# repair's own estimate, +0.116 ns) to -0.489 ns after rerouting, and the final database read
+# -0.401 ns (flow extraction).
+repair_timing -hold -hold_margin 0.03 {*}[dict get {beam_cluster {} cpt_top {-allow_setup_violations}} $level]
 unset_dont_touch $held_nets
 unset_dont_touch $held_cells
 
