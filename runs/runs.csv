@@ -75,3 +75,8 @@ top-12,cpt_top,groute,0.169,0,0.031,1,not run,308198,flow estimate; one gcell ed
 top-12,cpt_top,route,0.112,0,0.017,0,0,,flow extraction at the start of ECO round 1
 top-12,cpt_top,eco,0.303,0,0.066,0,0,310863,sign-off whole run: setup and hold met in every mode and corner; electrical clocks DRC LVS antenna gatesim mutants IR pass; crossings open on the reset into the clusters (tool row); levels open (runs/cpt_top_top12.rst)
 bc-9-chains,beam_cluster,groute,-0.391,-30.378,0.025,0,not run,936450,trial: bc-9's repair stage again from its skew database with chain removal enabled for the cluster (109 chained repair buffers removed); worst path unchanged (u_slot_seq/slot[3] to u_dump beam_overflow); not routed (runs/beam_cluster_bc9.rst)
+bc-10,beam_cluster,repair,-0.355,-23.499,0.025,not run,not run,934053,109 chained repair buffers removed and repaired by sizing; skew stage taps 0.25 ns ahead and makes it up with delay cells (SRAMs -0.842 and -0.841 ns)
+bc-10,beam_cluster,groute,-0.384,-28.652,0.030,0,not run,935898,flow estimate; worst path u_slot_seq/slot[3] to u_dump through a repair-stage hold cell
+bc-10,beam_cluster,route,-0.229,,-0.035,0,0,,flow extraction at the start of ECO round 1 (bc-9: -0.522)
+bc-10,beam_cluster,eco,-0.401,-21.160,0.024,0,0,,flow extraction of the final database; ECO hold repair allowed to cost setup put a 0.63 ns cell on u_slot_seq/slot[3] after the trim and gate balance; not signed off; superseded by bc-11 (runs/beam_cluster_bc10.rst)
+bc-11,beam_cluster,eco,0.088,0,0.051,0,0,940970,sign-off whole run: SIGNOFF PASS; ECO hold repair without -allow_setup_violations; flow extraction of the final database read -0.150 ns (runs/beam_cluster_bc10.rst)

@@ -11,48 +11,52 @@ clock, and the timebase port. There are 11 SRAMs: two in each cluster and three 
 
 ![cpt_top after routing, with its four beam clusters](runs/cpt_top_final.png)
 
-The design is **not signed off**. Both levels are built from a clean checkout to GDS by
-`make signoff`, through scan, clock trees, the skew schedule, routing and a two-round ECO, and
-`signoff run` has been run in full on each, in both modes at every corner. The top meets
-setup and hold everywhere. The cluster misses setup at slow by 0.216 ns on three endpoints of
-its loop engine's divider, so neither level gives SIGNOFF PASS. Every miss is listed with its
-figure and cause in `signoff/pending`. The RTL is frozen at commit `d7930f6`; since then every
-clock gate is held open in reset (commit `38f8dcf`), and equivalence passes on both levels.
+The cluster is **signed off**: `signoff run` gives SIGNOFF PASS for `beam_cluster` in both
+modes at every corner. The top is **not signed off**: it gives SIGNOFF OPEN, with every check
+passed but one `tool:` row, sign-off's crossings check, which cannot follow the core reset into
+the hardened clusters (the project's own `make check-reset-entry` stands in, and passes). Of the
+project's own checks, flat timing through the hierarchy still misses setup at slow by
+0.147 ns inside the clusters. Every open item is listed with its figure and cause in
+`signoff/pending`. The RTL is frozen at commit `d7930f6`; since then every clock gate is held
+open in reset (commit `38f8dcf`), and equivalence passes on both levels.
 
 ## Targets and results
 
-The figures come from the clean-checkout `make signoff` that finished at commit `a9a458f`
-(`build/` empty at the start, eight threads): run bc-9 for the cluster and run top-12 for the
-top, built on bc-9's views. The run was restarted three times on faults of the Makefile, which
-changed no stage's inputs; `runs/release.rst` records how. Sign-off uses extracted parasitics, 5% derate and 220 ps setup uncertainty.
-The own checks ran on the same layouts with sign-off's parasitics.
+The figures come from the `make signoff` of commit `f27be19` (eight threads): run bc-11 for the
+cluster and run top-14 for the top, built on bc-11's views. `build/` held the clean-checkout
+build of commit `a9a458f`, and every stage whose content key had changed since was built again
+(the cluster from its repair stage, the top from its floorplan). The run was restarted once
+after the cluster's first sign-off run was stopped; `runs/release.rst` records how.
+Sign-off uses extracted parasitics, 5% derate and 220 ps setup uncertainty. The own checks ran
+on the same layouts with sign-off's parasitics.
 
-| target | limit | beam_cluster (bc-9) | cpt_top (top-12) | source |
+| target | limit | beam_cluster (bc-11) | cpt_top (top-14) | source |
 |---|---|---|---|---|
-| setup, all modes and corners | no violation | **-0.216 ns** at slow (3 endpoints, func); met at typical and fast and in shift | met (+0.303 ns) | signoff slack |
-| hold, all modes and corners | no violation | met (+0.057 ns) | met (+0.066 ns), shift included | signoff slack |
-| flat timing through the hierarchy | no violation | | **func setup -0.360 ns** at slow inside `u_cluster2` (the cluster's divider path); func hold and shift met | own check |
+| sign-off | SIGNOFF PASS | **PASS** (29 passed) | OPEN (29 passed; open: crossings, a `tool:` row) | signoff |
+| setup, all modes and corners | no violation | met (+0.088 ns at slow, func) | met (+0.407 ns) | signoff slack |
+| hold, all modes and corners | no violation | met (+0.051 ns at fast) | met (+0.052 ns at fast), shift included | signoff slack |
+| flat timing through the hierarchy | no violation | | **func setup -0.147 ns** at slow inside `u_cluster1` (`u_slot_seq/slot[3]` to the dump's beam sums); func hold and shift met at both corners | own check |
 | slew, capacitance, fanout | Liberty and kit limits | met; every port buffered | met; every port buffered | signoff electrical |
-| clk_core insertion delay | 2.7 ns in a partition, 5.1 ns through the hierarchy | 2.669 ns at slow (mean 2.123) | 4.716 ns at slow through the hierarchy (mean 4.154, working target 4.3) | own check |
-| skew apart from scheduled offsets | 0.6 ns per domain | **clk_core 0.607 ns** at slow; fast passes | **clk_core 0.802 ns** at slow; clk_adc 0.028, clk_host 0.072 ns | own check |
-| scheduled offsets | each within 100 ps of intent, at most 1.0 ns | **accumulator banks**: 134 of 1,448 pins more than 0.1 ns from +0.50 at slow (mean +0.530); SRAMs -0.860 and -0.762 ns against -0.80; fast passes | **`u_dyn_table1` -0.678 ns** against -0.80 and **FIFO `B_CLK` -0.125 ns** against 0 at slow; the rest and fast pass | own check, `doc/skew_schedule.rst` |
+| clk_core insertion delay | 2.7 ns in a partition, 5.1 ns through the hierarchy | 2.674 ns at slow (mean 2.174) | 4.773 ns at slow through the hierarchy (mean 4.238, working target 4.3) | own check |
+| skew apart from scheduled offsets | 0.6 ns per domain | clk_core 0.411 ns at slow, 0.209 ns at fast | clk_core 0.544 ns at slow, 0.284 at fast; clk_adc 0.021, clk_host 0.102 ns | own check |
+| scheduled offsets | each within 100 ps of intent, at most 1.0 ns | pass at both corners: SRAMs -0.820 and -0.798 ns against -0.80; accumulator banks +0.504 ns mean (spread 0.173) against +0.50 | pass at both corners: tables and FIFO write clock within 0.04 ns of -0.80, FIFO `B_CLK` -0.014 ns against 0 | own check, `doc/skew_schedule.rst` |
 | port skew | 1.2 ns | pass | pass (clk_scan in shift included) | signoff clocks |
-| hold buffers | under 8% of cell area | 1.65% | 0.65% | own check, `doc/hold_buffers.rst` |
-| utilisation | 56% | 55.9% | 55.6% of the band | own check |
+| hold buffers | under 8% of cell area | 1.65% | 0.75% | own check, `doc/hold_buffers.rst` |
+| utilisation | 56% | 55.8% | 55.5% of the band | own check |
 | plain channels between clusters | 20 um or less | | 20.0 um | own check |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no TopMetal2 | pass | own check |
-| static IR drop | 1.5% | 0.033% | 0.349% | signoff ir |
-| grid current density | technology LEF DC limits | worst Metal1 rail 13% of its limit | worst Metal1 rail 21% of its limit | own check |
+| static IR drop | 1.5% | 0.031% | 0.367% | signoff ir |
+| grid current density | technology LEF DC limits | worst Metal1 rail 16% of its limit | worst Metal1 rail 17% of its limit | own check |
 | DRC, LVS, antennas, routing | clean | clean | clean (cluster inputs not judged: the abstract has no antenna values) | signoff |
-| stricter antenna deck | ratio 220 may stand | worst 202.5, none over 220 (in the top's GDS) | none over 220 | `runs/antenna_strict.rst` |
+| stricter antenna deck | ratio 220 may stand | not run on bc-11 (bc-9: worst 202.5) | not run on top-14 (top-12: none over 220) | `runs/antenna_strict.rst` |
 | gate-level simulation | bench passes | pass | pass | signoff gatesim |
 | crossings | every crossing listed and synchronised | pass | pass, except the reset into the cluster pins, which sign-off cannot follow (own check `check-reset-entry` passes) | signoff crossings |
 | scan shift through every chain | no mismatch | 4 chains pass | 20 chains pass | own check |
 | four-state reset run, clock gates open in reset | no unknown control output | | pass | own check |
-| power (workload) | recorded | 48.3 mW | 208.9 mW with the four clusters | signoff power |
+| power (workload) | recorded | 48.3 mW | 208.1 mW with the four clusters | signoff power |
 | throughput (`bench_cycles_per_sample`) | 4.0 cycles or less | 4.00 | 4.00 | signoff bench |
 | mutants, coverage | as locked | pass | pass | signoff |
-| cells | estimated 17,000 a cluster and 12,000 of the top's own, 80,000 placed; at most 51,000 and 36,000 | 39,495 logic cells, 53,575 placed | 13,920 logic cells of its own, 19,954 placed; 171,900 logic and 234,254 placed with the four clusters | signoff size |
+| cells | estimated 17,000 a cluster and 12,000 of the top's own, 80,000 placed; at most 51,000 and 36,000 | 39,495 logic cells, 53,458 placed | 13,920 logic cells of its own, 19,881 placed; 171,900 logic with the four clusters | signoff size |
 | die | at most 947.52 x 2,131.92 um and 3,870.24 x 2,430.54 um (frozen outline) | 938.40 x 2,105.46 um | 3,833.76 x 2,407.86 um | signoff goals |
 
 The cells are well above the specification's estimates; *Pennywort-CPT plan*, Correlator lanes
@@ -104,31 +108,27 @@ layer map are read, not copied).
 
 ## Open items
 
-Each is in `signoff/pending` with its figure. The cluster's setup and the schedule have had
-three recorded attempts each (runs bc-7, bc-8 and bc-9; `runs/beam_cluster_bc9.rst`).
+Each is in `signoff/pending` with its figure.
 
-- Cluster setup misses by 0.216 ns at slow on three `quotient` bits of the loop engine's
-  divider, and by 0.360 ns in flat timing. The path runs through 36 one-drive `rebuffer` cells in
-  a row that the repair stage's setup repair strung on it. The repair stage removes such chains
-  at the top only; enabling the same step for the cluster needs a rebuild of both levels. An
-  ECO round that removed them on the routed database stopped in the incremental global route
-  (GRT-0703).
-- The skew schedule misses at slow: the cluster's accumulator banks spread 0.218 ns around
-  +0.530 ns (134 of 1,448 pins more than 0.1 ns from +0.50), and at the top `u_dyn_table1` lands
-  at -0.678 ns against -0.80 and the measurement FIFO's `B_CLK` at -0.125 ns against 0. The skew
-  stage sets the offsets on placement estimates, and nothing trims them after routing.
-- `clk_core` skew over unscheduled registers is 0.607 ns in the cluster and 0.802 ns at the top
-  at slow, against 0.6 ns.
+- Flat timing through the hierarchy misses func setup at slow by 0.147 ns inside the clusters,
+  on the same path (`u_slot_seq/slot[3]` to the dump's beam sums) that the cluster alone signs
+  off at +0.088 ns. In the flat top that path's capture clock arrives 0.35 ns ahead of its
+  launch clock, against level with it in the cluster alone, and 0.30 ns of that is given back as
+  reconvergence pessimism. The cause of the difference was not analysed. The cluster's own
+  sign-off does not time it (`signoff help levels`: flat timing is not judged).
 - Sign-off's crossings check cannot follow `rst_core_n` into the hardened clusters (a `tool:`
-  row, still so with `signoff` 1.6d). The project's own `make check-reset-entry` stands in: it
-  walks from each cluster's `rst_n` back to the port through buffers only and requires the
-  cluster's own reset crossing to pass.
-- The top is therefore not signed off either: its `levels` item needs the cluster's PASS.
-- Reading the views back (`make views-readback`) fails on timing: at the cluster pins the
-  cluster's timing model is more optimistic than the flat layout, by up to 0.41 ns for setup and
-  0.12 ns for hold at slow, and it cannot carry the latency-free bounds or the shift-mode reset
-  path (`runs/views_readback.rst`). Integration should time the chip flat through the clusters.
-  The LEF and GDS read-backs pass.
+  row, tried again with `signoff` 1.6d on 2026-12-25 and still so). The project's own
+  `make check-reset-entry` stands in: it walks from each cluster's `rst_n` back to the port
+  through buffers only and requires the cluster's own reset crossing to pass. So the top gives
+  SIGNOFF OPEN, not PASS, and is not released.
+- Reading the views back (`make views-readback`) failed on timing for bc-9's views: at the
+  cluster pins the cluster's timing model was more optimistic than the flat layout, by up to
+  0.41 ns for setup and 0.12 ns for hold at slow, and it cannot carry the latency-free bounds
+  or the shift-mode reset path (`runs/views_readback.rst`). The read-back was not run on
+  bc-11's views. Integration should time the chip flat through the clusters. The LEF and GDS
+  read-backs passed.
+- The kit's stricter antenna deck was not run on bc-11 and top-14; its last run was on
+  top-12's GDS (`runs/antenna_strict.rst`).
 - The top's abstract obstructs TopMetal2 over the whole macro, and its supply straps on that
   layer stop 10 um inside the west and east edges, so the chip's grid can reach them only at the
   strap ends. This was not tried at chip level.
