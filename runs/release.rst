@@ -1,10 +1,40 @@
+Sign-off runs and releases
+==========================
+
+The make signoff of runs bc-11 and top-14
+-----------------------------------------
+
+``make -j2 signoff SIGNOFF_FLAGS=--record`` ran at eight threads in the build folder of the
+clean-checkout run below (commit ``a9a458f``), so that every stage whose content key had not
+changed was kept and every other one was built again: the cluster from its repair stage, and
+the top from its floorplan, since the top's floorplan key follows the cluster's views. The
+steps, in order:
+
+* At ``8e35e49``/``df68b18`` the cluster was built through detailed routing and ``make signoff``
+  started (run bc-10). bc-10's ECO ended at -0.401 ns (flow extraction), so that run was
+  stopped with its top (top-13) in detailed routing (``runs/beam_cluster_bc10.rst``).
+* At ``f27be19`` ``make -j2 signoff SIGNOFF_FLAGS=--record`` started again: the cluster's ECO
+  (run bc-11), views and GDS, its sign-off, and the top's build from its floorplan (top-14).
+* The cluster's sign-off run failed only on bc-9's pending row, which nothing failed under
+  any more. It was stopped; stopping it also ended the make, whose top ECO had just finished.
+  The row was removed, ``signoff run signoff/beam_cluster.toml -j 6 --record`` was run again in
+  full by hand (SIGNOFF PASS), and the status file that ``make signoff`` keeps for the cluster
+  was set from its exit code (0).
+* ``make -j2 signoff SIGNOFF_FLAGS=--record`` was started a third time. It built the top's GDS,
+  ran the top's sign-off (SIGNOFF OPEN: 29 passed, crossings open on its ``tool:`` row) and
+  every own check, and ended with ``own check own-checks-timing failed``: flat timing misses
+  func setup at slow by 0.147 ns. Every other own check and failing case passed.
+
+No flow script changed between ``f27be19`` and the end of the run; later commits change
+records, pending rows and documents only.
+
 Release 1.0 and the clean-checkout run
-======================================
+--------------------------------------
 
 Release 1.0 is cut from runs bc-9 (cluster) and top-12 (top). Neither level is signed off.
 
 The run
--------
+~~~~~~~
 
 We cloned the repository into an empty folder with ``build/`` empty and ran the flow at eight
 threads. The run did not go through in one piece:
@@ -31,7 +61,7 @@ content key at ``a9a458f`` is the one it was built under. The three faults of th
 (``6e0ef07``, ``a9a458f``, ``939fab6``), as is running each own check with ``-k``.
 
 Release runs
-------------
+~~~~~~~~~~~~
 
 ``signoff run --release`` on each level of the same build, after the stale pending rows were
 removed (the cluster's at ``5d6eb2e``, the top's at ``fddc24d``):
