@@ -10,10 +10,17 @@ top's timing and layout are built from them and a flat check of the chip needs t
 Status
 ------
 
-The views come from the clean-checkout ``make signoff`` at commit ``a9a458f``: the cluster is run
-bc-9, and the top is run top-12 on bc-9's views. The top meets setup and hold in every mode and
-corner. The cluster misses setup at slow by 0.216 ns on three endpoints, so neither level is
-signed off. The open items are listed at the end.
+The layouts come from the ``make signoff`` at commit ``f27be19``: the cluster is run bc-11, and
+the top is run top-14 on bc-11's views. The cluster is signed off (SIGNOFF PASS). The top meets
+setup and hold in every mode and corner and passes every check but sign-off's crossings check
+on the reset into the clusters, which the check cannot follow (SIGNOFF OPEN). Flat timing
+through the hierarchy misses func setup at slow by 0.147 ns inside the clusters. The open items
+are listed at the end.
+
+The views were written again from bc-11 and top-14 with ``make views``. Unless a figure below
+names run bc-11 or top-14, it is one of runs bc-9 and top-12, whose layouts the earlier views
+came from; those figures were not measured again, and the read-back of the views was not run
+on bc-11 and top-14.
 
 Views
 -----
@@ -50,7 +57,7 @@ the routed database ``build/LEVEL/final.odb``. The GDS is streamed from its DEF 
 
 ``make views`` also writes the skew schedule and the hold-buffer report into ``build/views/``
 from the own timing checks, which read sign-off's parasitics, so it follows ``make signoff``.
-The copies of runs bc-9 and top-12 are *Pennywort-CPT skew schedule* and *Pennywort-CPT hold
+The copies of runs bc-11 and top-14 are *Pennywort-CPT skew schedule* and *Pennywort-CPT hold
 buffers*. ``make views-readback`` reads each view once: the LEFs into OpenROAD, the top's GDS
 with the cluster's in KLayout, and the top timed in OpenSTA with the cluster's models against
 flat timing of the same layout at every cluster pin (*Read-back of the hand-off views*).
@@ -223,25 +230,25 @@ placement. The script fails on a database without a clock tree
      - mean latency at fast (ns)
    * - ``cpt_top``
      - ``clk_core``
-     - 4.162 (run top-12)
-     - 1.816 (run top-12)
+     - 4.150 (run top-14)
+     - 1.804 (run top-14)
    * - ``cpt_top``
      - ``clk_adc``
-     - 1.520 (run top-12)
-     - 0.646 (run top-12)
+     - 1.498 (run top-14)
+     - 0.641 (run top-14)
    * - ``cpt_top``
      - ``clk_host``
-     - 1.491 (run top-12)
-     - 0.657 (run top-12)
+     - 1.490 (run top-14)
+     - 0.661 (run top-14)
    * - ``beam_cluster``
      - ``clk_core``
-     - 2.124 (run bc-9)
-     - 0.899 (run bc-9)
+     - 2.174 (run bc-11)
+     - 0.921 (run bc-11)
 
 The top's tree balances its own registers to the clusters' registers, so the top's mean
 ``clk_core`` latency also stands for the cluster registers behind it. From the top's
-``clk_core`` port to the cluster registers, the insertion delay is 4.154 ns on average and
-4.716 ns at most at slow, and 1.803 ns and 2.040 ns at fast (own check, run top-12, sign-off's
+``clk_core`` port to the cluster registers, the insertion delay is 4.238 ns on average and
+4.773 ns at most at slow, and 1.835 ns and 2.038 ns at fast (own check, run top-14, sign-off's
 parasitics), against 5.1 ns. The chip's clock tree balances against these figures. The limits and the 4.3 ns
 working target at slow are in *Pennywort-CPT plan*, Insertion delay and skew.
 
@@ -534,21 +541,19 @@ one.
 Open items
 ----------
 
-Neither level is signed off. The items below are listed in ``signoff/pending`` with their
-figures, and the README gives the targets table.
+The cluster is signed off; the top is not. The items below are listed in ``signoff/pending``
+with their figures, and the README gives the targets table.
 
-* The cluster misses setup at slow by 0.216 ns on three ``quotient`` bits of its loop engine's
-  divider (run bc-9), and flat timing of the top reads -0.360 ns on the same path. The cluster's
-  timing model therefore carries negative slack inside the block, which no top-level constraint
-  can hide.
-* The skew schedule misses at slow at both levels: the cluster's accumulator banks spread
-  around +0.530 ns against +0.50, ``u_dyn_table1`` lands at -0.678 ns against -0.80 and the
-  measurement FIFO's ``B_CLK`` at -0.125 ns against 0. Every offset is met at fast
-  (*Pennywort-CPT skew schedule*).
-* ``clk_core`` skew over unscheduled registers is 0.607 ns in the cluster and 0.802 ns at the top
-  at slow, against 0.6 ns.
+* Flat timing of the top reads func setup -0.147 ns at slow inside the clusters
+  (``u_slot_seq/slot[3]`` to the dump's beam sums), a path that the cluster alone signs off at
+  +0.088 ns (runs bc-11 and top-14). In the flat top that path's capture clock arrives 0.35 ns
+  ahead of its launch clock, against level with it in the cluster alone; the cause was not
+  analysed. The chip should be timed flat through the clusters.
 * Sign-off cannot follow ``rst_core_n`` into the clusters; ``make check-reset-entry`` stands in
   and passes.
+* The skew schedule and ``clk_core`` skew now pass at both levels and both corners (runs bc-11
+  and top-14, *Pennywort-CPT skew schedule*): clk_core spreads 0.411 ns in the cluster and
+  0.544 ns at the top at slow, against 0.6 ns.
 * The cluster's timing model of run bc-9 reads up to 0.41 ns of setup slack and 0.12 ns of hold
   slack more than the flat layout at the cluster pins at slow, and cannot carry the
   latency-free bounds (*Read-back of the hand-off views*). The chip should be timed flat through
