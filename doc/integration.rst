@@ -531,6 +531,10 @@ connected. Its limit is a cumulative ratio of 200 (Ant.b), and a ratio up to 220
      - six markers in the cluster's cell
      - 202.5
      - may stand
+   * - top-14 (top with bc-11's clusters)
+     - two in the cluster's cell, and one net at a sample input of ``u_cluster1``
+     - 203.1, and 782.0 on Metal3 with no diode
+     - the first may stand; the second is over 220, cause not found (*Strict antenna deck on top-9 and bc-7*, Run top-14)
 
 The same holds one level up, since the chip's tools see no gate area behind a ``cpt_top`` input
 pin. We recommend that the chip put a diode beside each ``cpt_top`` input pin that it drives over

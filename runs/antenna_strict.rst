@@ -136,3 +136,24 @@ All six markers lie in the cluster's cell, which the deck reports once for the f
 The port buffer on ``u_cluster0``'s ``scan_out[1]`` now has a diode beside it; the ECO put 24
 diodes at cluster nets in its first round and 4 in its second. The cluster's own GDS of bc-9 was
 not run through the deck on its own.
+
+Run top-14
+----------
+
+The top's GDS of run top-14 (with bc-11's clusters) went through the same deck, single-threaded
+in KLayout, in 18 min 23 s and 3.3 GB. One net is over 220:
+
+.. code-block:: text
+
+   Ant.b_Metal3 .. Ant.b_TopMetal2   782.0 (Metal3 750.9, Metal2 27.2, Metal1 3.9), no diode,
+                                     gates at (1444.30, 2106.05) and (1444.30, 2108.02), reported in cpt_top
+   Ant.b_Metal4 .. Ant.b_TopMetal2   203.1 (Metal4 185.6) at (120.99, 196.97) and (119.39, 196.97),
+                                     in the cluster's cell; may stand
+
+The two gates of the first lie inside ``u_cluster1`` (origin 968.48, 11.34 um), about 10 um
+below its ``smp_i[2]`` and ``smp_i[3]`` pins (1443.1 and 1445.5, 2116.08 um), so they are most
+likely the input of the cluster's port buffer on one of those sample inputs, whose net at the
+top runs on Metal3 along the band to all four clusters. The deck finds no diode that joins that
+net at Metal3 or below. Which of the two nets it is, and why the diodes that the top places
+beside every cluster input do not count for it, was not found in this session; top-12 had no
+net over 220. The miss stands in ``signoff/pending``.

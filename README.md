@@ -16,7 +16,7 @@ modes at every corner. The top is **not signed off**: it gives SIGNOFF OPEN, wit
 passed but one `tool:` row, sign-off's crossings check, which cannot follow the core reset into
 the hardened clusters (the project's own `make check-reset-entry` stands in, and passes). Of the
 project's own checks, flat timing through the hierarchy still misses setup at slow by
-0.147 ns inside the clusters. Every open item is listed with its figure and cause in
+0.147 ns inside the clusters, and the kit's stricter antenna deck finds one net over its bar. Every open item is listed with its figure and cause in
 `signoff/pending`. The RTL is frozen at commit `d7930f6`; since then every clock gate is held
 open in reset (commit `38f8dcf`), and equivalence passes on both levels.
 
@@ -48,7 +48,7 @@ on the same layouts with sign-off's parasitics.
 | static IR drop | 1.5% | 0.031% | 0.367% | signoff ir |
 | grid current density | technology LEF DC limits | worst Metal1 rail 16% of its limit | worst Metal1 rail 17% of its limit | own check |
 | DRC, LVS, antennas, routing | clean | clean | clean (cluster inputs not judged: the abstract has no antenna values) | signoff |
-| stricter antenna deck | ratio 220 may stand | not run on bc-11 (bc-9: worst 202.5) | not run on top-14 (top-12: none over 220) | `runs/antenna_strict.rst` |
+| stricter antenna deck | ratio 220 may stand | worst 203.1 in the cluster's cell (in the top's GDS) | **one net at 782.0** (Metal3), at a sample input of `u_cluster1` | `runs/antenna_strict.rst` |
 | gate-level simulation | bench passes | pass | pass | signoff gatesim |
 | crossings | every crossing listed and synchronised | pass | pass, except the reset into the cluster pins, which sign-off cannot follow (own check `check-reset-entry` passes) | signoff crossings |
 | scan shift through every chain | no mismatch | 4 chains pass | 20 chains pass | own check |
@@ -127,8 +127,10 @@ Each is in `signoff/pending` with its figure.
   or the shift-mode reset path (`runs/views_readback.rst`). The read-back was not run on
   bc-11's views. Integration should time the chip flat through the clusters. The LEF and GDS
   read-backs passed.
-- The kit's stricter antenna deck was not run on bc-11 and top-14; its last run was on
-  top-12's GDS (`runs/antenna_strict.rst`).
+- The kit's stricter antenna deck finds one net over the 220 that may stand in top-14's GDS:
+  a ratio of 782.0 on Metal3, with no diode, at two gates inside `u_cluster1` beside its
+  `smp_i[2]` and `smp_i[3]` pins. Sign-off's antenna check passes. The cause was not found
+  (`runs/antenna_strict.rst`).
 - The top's abstract obstructs TopMetal2 over the whole macro, and its supply straps on that
   layer stop 10 um inside the west and east edges, so the chip's grid can reach them only at the
   strap ends. This was not tried at chip level.
