@@ -28,6 +28,18 @@ steps, in order:
 No flow script changed between ``f27be19`` and the end of the run; later commits change
 records, pending rows and documents only.
 
+Release bars on the same build, each in a folder of its own (``signoff run ... --release -j 4
+--out ...``), after the stale pending rows were removed:
+
+.. code-block:: text
+
+   SIGNOFF PASS beam_cluster: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   FAIL  crossings    10 of 11 items passed, 53 s
+   SIGNOFF FAIL cpt_top (not signed off): 30 passed; failed: crossings; not applicable: frozen, rebuilt, faults
+
+The release bars admit no open row, so the top's ``tool:`` row on the reset into the clusters
+fails there. No new release was cut from these databases; release 1.0 below stands.
+
 Release 1.0 and the clean-checkout run
 --------------------------------------
 

@@ -62,6 +62,12 @@ on the same layouts with sign-off's parasitics.
 The cells are well above the specification's estimates; *Pennywort-CPT plan*, Correlator lanes
 and Measured at first synthesis, give the figures and the difference.
 
+## Release bars of bc-11 and top-14
+
+`signoff run --release` on the same build gave SIGNOFF PASS for `beam_cluster` (30 passed) and
+SIGNOFF FAIL for `cpt_top` (30 passed; failed: crossings, the `tool:` row, which the release bars
+do not admit). No new release was cut; release 1.0 below stands (`runs/release.rst`).
+
 ## Release 1.0
 
 Release 1.0 is made from the routed databases of runs bc-9 and top-12, which are not signed
