@@ -19,8 +19,7 @@ are listed at the end.
 
 The views were written again from bc-11 and top-14 with ``make views``. Unless a figure below
 names run bc-11 or top-14, it is one of runs bc-9 and top-12, whose layouts the earlier views
-came from; those figures were not measured again, and the read-back of the views was not run
-on bc-11 and top-14.
+came from; those figures were not measured again.
 
 Views
 -----
@@ -558,9 +557,9 @@ with their figures, and the README gives the targets table.
 * The skew schedule and ``clk_core`` skew now pass at both levels and both corners (runs bc-11
   and top-14, *Pennywort-CPT skew schedule*): clk_core spreads 0.411 ns in the cluster and
   0.544 ns at the top at slow, against 0.6 ns.
-* The cluster's timing model of run bc-9 reads up to 0.41 ns of setup slack and 0.12 ns of hold
-  slack more than the flat layout at the cluster pins at slow, and cannot carry the
-  latency-free bounds (*Read-back of the hand-off views*). The chip should be timed flat through
-  the clusters. The LEF and GDS read-backs pass.
+* The cluster's timing model of run bc-11 reads up to 0.221 ns of slack more than the flat
+  layout at the cluster pins at slow (0.158 ns at fast), and cannot carry the latency-free
+  bounds (*Read-back of the hand-off views*). The chip should be timed flat through the
+  clusters. The LEF and GDS read-backs pass.
 * The top's TopMetal2 supply straps stop 10 um inside the west and east edges, and its abstract
   obstructs TopMetal2 over the whole macro (see Power). The chip-level connection was not tried.

@@ -210,3 +210,22 @@ Not checked
 * The views' SPEF against sign-off's, beyond the one path above.
 * Each flat session takes about 10 minutes on two threads, so the timing read-back takes
   about 45 minutes.
+
+Views of bc-11 and top-14
+-------------------------
+
+``make views`` wrote the views again from runs bc-11 and top-14, and ``make -k -o views
+views-readback`` read them back:
+
+.. code-block:: text
+
+   VIEWS TIMING FAIL: 3 failures, 924 paths, hier-flat from -0.221 to +2.084 ns (func, slow_1p08V_125C)
+   VIEWS TIMING FAIL: 2 failures, 924 paths, hier-flat from -0.158 to +0.918 ns (func, fast_1p32V_m40C)
+   VIEWS TIMING FAIL: 3 failures, 860 paths, hier-flat from -0.221 to +5.495 ns (shift, slow_1p08V_125C)
+   VIEWS TIMING FAIL: 2 failures, 860 paths, hier-flat from -0.158 to +2.240 ns (shift, fast_1p32V_m40C)
+   VIEWS LEF PASS: 7 LEFs read, abstracts of beam_cluster and cpt_top
+   VIEWS GDS PASS: build/cpt_top/views/cpt_top.gds, every cell defined and filled, beam_cluster as in build/beam_cluster/views/beam_cluster.gds
+
+At slow in the functional mode, 343 clocked setup paths and 4 bound setup paths are more than
+0.05 ns optimistic in the model, and 64 clocked hold paths; at most 0.221 ns, where bc-9's
+views were up to 0.41 ns optimistic. The chip should still be timed flat through the clusters.

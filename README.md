@@ -127,12 +127,11 @@ Each is in `signoff/pending` with its figure.
   `make check-reset-entry` stands in: it walks from each cluster's `rst_n` back to the port
   through buffers only and requires the cluster's own reset crossing to pass. So the top gives
   SIGNOFF OPEN, not PASS, and is not released.
-- Reading the views back (`make views-readback`) failed on timing for bc-9's views: at the
-  cluster pins the cluster's timing model was more optimistic than the flat layout, by up to
-  0.41 ns for setup and 0.12 ns for hold at slow, and it cannot carry the latency-free bounds
-  or the shift-mode reset path (`runs/views_readback.rst`). The read-back was not run on
-  bc-11's views. Integration should time the chip flat through the clusters. The LEF and GDS
-  read-backs passed.
+- Reading the views back (`make views-readback`) fails on timing: on bc-11's and top-14's
+  views, the cluster's timing model is more optimistic than the flat layout at the cluster pins
+  by up to 0.221 ns at slow and 0.158 ns at fast (bc-9's: 0.41 ns), and it cannot carry the
+  latency-free bounds or the shift-mode reset path (`runs/views_readback.rst`). Integration
+  should time the chip flat through the clusters. The LEF and GDS read-backs pass.
 - The kit's stricter antenna deck finds one net over the 220 that may stand in top-14's GDS:
   a ratio of 782.0 on Metal3, with no diode, at two gates inside `u_cluster1` beside its
   `smp_i[2]` and `smp_i[3]` pins. Sign-off's antenna check passes. The cause was not found
