@@ -155,5 +155,5 @@ below its ``smp_i[2]`` and ``smp_i[3]`` pins (1443.1 and 1445.5, 2116.08 um), so
 likely the input of the cluster's port buffer on one of those sample inputs, whose net at the
 top runs on Metal3 along the band to all four clusters. The deck finds no diode that joins that
 net at Metal3 or below. Which of the two nets it is, and why the diodes that the top places
-beside every cluster input do not count for it, was not found in this session; top-12 had no
+beside every cluster input do not count for it, was not found; top-12 had no
 net over 220. The miss stands in ``signoff/pending``.

@@ -180,7 +180,7 @@ The reset row tried again
 -------------------------
 
 On 2026-12-25 ``signoff run signoff/cpt_top.toml --only crossings -v`` (``signoff`` 1.6d) was run
-again on top-12's build, after the guide's note to try every ``tool:`` row again. The row still
+again on top-12's build, to try the ``tool:`` row once more. The row still
 fails, with the same line as before:
 
 .. code-block:: text
