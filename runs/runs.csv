@@ -80,3 +80,8 @@ bc-10,beam_cluster,groute,-0.384,-28.652,0.030,0,not run,935898,flow estimate; w
 bc-10,beam_cluster,route,-0.229,,-0.035,0,0,,flow extraction at the start of ECO round 1 (bc-9: -0.522)
 bc-10,beam_cluster,eco,-0.401,-21.160,0.024,0,0,,flow extraction of the final database; ECO hold repair allowed to cost setup put a 0.63 ns cell on u_slot_seq/slot[3] after the trim and gate balance; not signed off; superseded by bc-11 (runs/beam_cluster_bc10.rst)
 bc-11,beam_cluster,eco,0.088,0,0.051,0,0,940970,sign-off whole run: SIGNOFF PASS; ECO hold repair without -allow_setup_violations; flow extraction of the final database read -0.150 ns (runs/beam_cluster_bc10.rst)
+top-13,cpt_top,route,,,,,,,on bc-10's views; stopped in detailed routing when bc-10 was given up
+top-14,cpt_top,repair,0.233,0,0.023,not run,not run,302901,81 chained repair buffers removed; taps balanced against the cluster's unscheduled registers (difference -0.007 ns at slow)
+top-14,cpt_top,groute,0.207,0,0.031,0,not run,306233,flow estimate
+top-14,cpt_top,route,0.275,,-0.110,0,0,,flow extraction at the start of ECO round 1; 49 electrical violations
+top-14,cpt_top,eco,0.407,0,0.052,0,0,309346,sign-off whole run: SIGNOFF OPEN (29 passed; crossings open on the tool row); flow extraction of the final database read +0.249 ns (runs/cpt_top_top14.rst)
