@@ -24,22 +24,22 @@ bc-6,beam_cluster,skew,-0.586,-37.0,-0.341,not run,not run,933899,SRAM clocks -0
 bc-6,beam_cluster,repair,0.051,0.0,0.025,not run,not run,956976,placement parasitics; scan_en tree buffered in the flow
 bc-6,beam_cluster,groute,0.025,0.0,-0.010,0,not run,958451,global-route parasitics; antenna repair 236 to 0
 bc-6,beam_cluster,route,-1.142,-13.7,0.007,0,0,958517,sign-off extraction: 56 setup endpoints miss in u_engine; 37 slew and 11 capacitance pins over at SRAM pins; 8 clock nets with 16 loads; DRC 0; LVS clean
-bc-6-eco,beam_cluster,eco,-1.395,-58.5,0.032,0,0,,sign-off extraction after the ECO's full reroute: setup worse, fanout met (runs/beam_cluster_routed_timing.rst)
+bc-6-eco,beam_cluster,eco,-1.395,-58.5,0.032,0,0,,"sign-off extraction after the ECO's full reroute: setup worse, fanout met (runs/beam_cluster_routed_timing.rst)"
 bc-7,beam_cluster,repair,0.109,0.0,0.026,not run,not run,963038,flow slew limit 1 ns and repair margins; clock fanout split at the tree stage
 bc-7,beam_cluster,route,-0.666,-21.6,0.005,0,0,,sign-off extraction on the routed database before the ECO: 63 endpoints miss; 44 slew pins over in u_engine
-bc-7,beam_cluster,eco,-0.968,-36.8,0.034,0,0,968833,sign-off whole run: DRC 0; LVS, antenna, IR 0.035%, gatesim, equivalence, crossings pass; 28 slew pins and 35 unbuffered ports open; utilisation 65.4%
+bc-7,beam_cluster,eco,-0.968,-36.8,0.034,0,0,968833,"sign-off whole run: DRC 0; LVS, antenna, IR 0.035%, gatesim, equivalence, crossings pass; 28 slew pins and 35 unbuffered ports open; utilisation 65.4%"
 top-6,cpt_top,groute,,,,27675,not run,,five passes with -allow_congestion; both knot tables in the west half (runs/cpt_top_band_congestion.rst)
 top-7,cpt_top,repair,-0.309,-0.430,0.019,not run,not run,310056,second table moved east; band sized for 56% after growth; die 3591.84 x 2294.46 um
 top-7,cpt_top,groute,-0.328,-0.482,0.030,2654,not run,310725,five passes then stopped with overflow left to detailed routing
 top-8,cpt_top,repair,-0.415,-0.850,0.020,not run,not run,307650,on bc-7's cluster views; worst path a row of 37 rebuffer cells in u_dyn_interp
 top-8,cpt_top,groute,-0.453,-0.968,0.030,2282,not run,310252,432 diodes at the cluster pins before global route; overflow peaks at 81 tracks a gcell column at x 2300 um
 top-8,cpt_top,route,,,,,,,detailed route stopped at iteration 14 with 302 markers and 9 to 12 minutes an iteration (runs/cpt_top_route.rst)
-bc-7-inc,beam_cluster,eco,,,,,465479,,trial: incremental ECO; DRT-1010 on SRAM-pin nets, then every net routed again over the old wires (runs/beam_cluster_eco_trials.rst)
+bc-7-inc,beam_cluster,eco,,,,,465479,,"trial: incremental ECO; DRT-1010 on SRAM-pin nets, then every net routed again over the old wires (runs/beam_cluster_eco_trials.rst)"
 bc-7-s06,beam_cluster,groute,-0.429,-0.904,0.024,,not run,987242,trial: flow slew limit 0.6 ns; 3104 repair buffers; stopped in detailed route (runs/beam_cluster_eco_trials.rst)
 top-9,cpt_top,repair,0.309,0.000,0.026,not run,not run,305982,band 40 um taller (die 3591.84 x 2332.26 um); 16 chained rebuffer cells removed; 6 threads
 top-9,cpt_top,groute,0.299,0.000,0.032,343,not run,308546,overflow at the corner of the second table's west end
 top-9,cpt_top,route,-0.549,,-0.071,343,3,,OpenROAD extraction x1.12/x0.88; 3 Metal5 shorts over the second table's south edge; 683 pins over the flow's 1 ns slew limit; 8 threads
-top-9,cpt_top,eco,-0.781,-53.78,-2.101,,6,310710,sign-off whole run: func setup met, hold -0.075 ns; shift setup -0.781 and hold -2.101 ns; DRC 6 at channel straps; LVS, antenna, routing, IR pass; gatesim fails; 12 threads
+top-9,cpt_top,eco,-0.781,-53.78,-2.101,,6,310710,"sign-off whole run: func setup met, hold -0.075 ns; shift setup -0.781 and hold -2.101 ns; DRC 6 at channel straps; LVS, antenna, routing, IR pass; gatesim fails; 12 threads"
 bc-7-syn1,beam_cluster,place,0.048,,,not run,not run,824188,register-free modules flattened before mapping; 39431 synthesised cells; bc-7 floorplan (runs/beam_cluster_synthesis.rst)
 bc-8-region,beam_cluster,global_place,-6.460,-1757.6,-0.288,not run,not run,843246,trial: loop engine region between the SRAM columns; new outline and fitted wire RC; 4 threads (runs/beam_cluster_engine_region.rst)
 bc-8-region,beam_cluster,place,-2.890,-357.1,-0.280,not run,not run,858146,trial: region released after global placement; not used
