@@ -84,6 +84,113 @@ if {!$routed && ![info exists ::env(SPEF)]} {
     estimate_parasitics -placement
 }
 
+# ANTENNA VALUES
+# write_abstract_lef gives the pins no antenna values, so that at the next level up
+# check_antennas and repair_antennas see no gate behind an input of the block and no driver
+# behind an output. In top-14 the net into u_cluster1's smp_i[2] ran 409 um on Metal3 to the
+# pin and joined its diode only on Metal4: the kit's stricter antenna deck read 782 at the
+# cluster's port buffer, and the flow saw nothing. Each pin now carries the gate area of the
+# cells that its net drives inside the block, and the diffusion area of the cells that drive
+# it, summed from the cells' own LEF values. The wire inside the block, from the pin to those
+# cells, is not carried.
+proc lef_antenna_areas {files} {
+    set areas [dict create]
+    foreach file $files {
+        set handle [open $file]
+        set macro ""
+        set pin ""
+        while {[gets $handle line] >= 0} {
+            set words [regexp -all -inline {\S+} $line]
+            switch -- [lindex $words 0] {
+                MACRO { set macro [lindex $words 1] }
+                PIN { set pin [lindex $words 1] }
+                ANTENNAGATEAREA - ANTENNADIFFAREA {
+                    set kind [expr {[lindex $words 0] eq "ANTENNAGATEAREA" ? "gate" : "diff"}]
+                    dict set areas "$macro $pin" $kind [expr {[area_of $areas "$macro $pin" $kind] + [lindex $words 1]}]
+                }
+            }
+        }
+        close $handle
+    }
+    return $areas
+}
+
+proc area_of {areas key kind} {
+    return [expr {[dict exists $areas $key $kind] ? [dict get $areas $key $kind] : 0.0}]
+}
+
+proc add_antenna_areas {lef} {
+    global kit cell_lef sram_macros hard_blocks
+    set sources [list $cell_lef]
+    foreach macro $sram_macros {
+        lappend sources $kit/sg13g2_sram/lef/$macro.lef
+    }
+    foreach block $hard_blocks {
+        lappend sources $::env(BUILD)/$block/abstract/$block.lef
+    }
+    set cell_areas [lef_antenna_areas $sources]
+
+    # the pins' sums
+    set pins [dict create]
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        set gate 0.0
+        set diff 0.0
+        set net [$bterm getNet]
+        if {$net ne "NULL"} {
+            foreach iterm [$net getITerms] {
+                set key "[[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName]"
+                if {[$iterm isInputSignal]} {
+                    set gate [expr {$gate + [area_of $cell_areas $key gate]}]
+                }
+                if {[$iterm isOutputSignal]} {
+                    set diff [expr {$diff + [area_of $cell_areas $key diff]}]
+                }
+            }
+        }
+        dict set pins [$bterm getName] [list $gate $diff]
+    }
+
+    # into each PIN, ahead of its first PORT
+    set handle [open $lef]
+    set lines [split [read $handle] "\n"]
+    close $handle
+    set text {}
+    set pin ""
+    set gates 0
+    set drivers 0
+    foreach line $lines {
+        if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+            set pin $name
+        } elseif {$pin ne "" && [regexp {^\s*PORT\s*$} $line]} {
+            if {[dict exists $pins $pin]} {
+                lassign [dict get $pins $pin] gate diff
+                if {$diff > 0} {
+                    lappend text [format "    ANTENNADIFFAREA %.4f ;" $diff]
+                    incr drivers
+                }
+                if {$gate > 0} {
+                    lappend text "    ANTENNAMODEL OXIDE1 ;" [format "      ANTENNAGATEAREA %.4f ;" $gate]
+                    incr gates
+                }
+                dict unset pins $pin
+            }
+            set pin ""
+        }
+        lappend text $line
+    }
+    if {[dict size $pins]} {
+        error "$lef has no PORT for [join [dict keys $pins] {, }]"
+    }
+    if {$gates == 0 || $drivers == 0} {
+        error "$lef: no gate area ($gates pins) or no diffusion area ($drivers pins) found"
+    }
+    set handle [open $lef w]
+    puts -nonewline $handle [join $text "\n"]
+    close $handle
+    puts "antenna values: gate area on $gates pins, diffusion area on $drivers pins of $lef"
+}
+
 # VIEWS
 set view $views/${level}_$corner.lib
 write_timing_model -library_name ${level}_$corner -cell_name $level $view
@@ -112,4 +219,5 @@ if {!$tree_built} {
 }
 if {$corner eq $corner_name} {
     write_abstract_lef -bloat_occupied_layers $views/$level.lef
+    add_antenna_areas $views/$level.lef
 }
