@@ -476,9 +476,12 @@ set_dont_touch $held_cells
 # A net that the repair creates has no wires and no parasitics until it is routed, so the
 # repair sees only its pins' capacitance. At run bc-8 it put a one-drive buffer on the step
 # register's fan-out that drove 333 fF once routed (1.6 ns, the worst path), and a second
-# round put another on 272 fF (run bc-8-eco2). The ECO's repair uses no one-drive buffer
-# or inverter.
-set_dont_use {sg13g2_buf_1 sg13g2_inv_1}
+# round put another on 272 fF (run bc-8-eco2). At run bc-11 the second round mended a fan-out
+# of nine, which the first round's hold buffers had made, with a two-drive buffer
+# (g_lane[1].u_correlator/fanout24027) that drove 205 fF once routed: 0.55 ns, and the dump's
+# beam sums went from +0.421 ns after the first round to -0.150 ns. The ECO's repair uses no
+# buffer or inverter of less than four drives.
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_inv_1 sg13g2_inv_2}
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -skip_last_gasp
 # Hold repair in the cluster may not cost setup. At run bc-10 the trim and the gate balance
