@@ -273,6 +273,8 @@ OWN_CHECKS := own-checks-timing own-checks-geometry scan-shift scan-shift-fails 
 
 $(BUILD)/signoff/beam_cluster.status: $(BUILD)/beam_cluster/final.gds $(call stamp,beam_cluster,abstract)
 $(BUILD)/signoff/cpt_top.status: $(BUILD)/cpt_top/final.gds $(BUILD)/signoff/beam_cluster.status
+# A level is signed off again when its configuration changes
+$(LEVELS:%=$(BUILD)/signoff/%.status): $(BUILD)/signoff/%.status: signoff/%.toml signoff/%.limits.toml
 $(LEVELS:%=$(BUILD)/signoff/%.status):
 	mkdir -p $(@D)
 	status=0; \

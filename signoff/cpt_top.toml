@@ -109,3 +109,21 @@ reason = "host inbound FIFO words, read only once the synchronised write pointer
 scheme = "synchroniser"
 from = ["*write_gray*", "*rptr_gray*", "*read_gray*"]
 reason = "measurement FIFO Gray pointers between clk_core and clk_host"
+
+# CELL LIBRARY
+# With no [[corner]], sign-off reads the flow scripts' copy of the cells' Liberty
+# ($FLOW_HOME/platforms/ihp-sg13g2/lib, revision 0.1.3 of June 2025). The flow, the views and
+# the own checks read the kit's own (libs.ref, revision 0.1.4 of November 2025), and so does
+# sign-off here. On run bc-11 the two revisions put the cluster's worst setup path 0.238 ns
+# apart at slow (+0.088 ns by the copy, -0.150 ns by the kit's).
+[[corner]]
+name = "slow_1p08V_125C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
