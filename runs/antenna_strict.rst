@@ -157,3 +157,26 @@ top runs on Metal3 along the band to all four clusters. The deck finds no diode 
 net at Metal3 or below. Which of the two nets it is, and why the diodes that the top places
 beside every cluster input do not count for it, was not found; top-12 had no
 net over 220. The miss stands in ``signoff/pending``.
+
+Cause of top-14's net
+---------------------
+
+The net is ``smp_i[2]`` of ``u_cluster1`` (``net6757`` in top-14's database), read from the
+routed database in OpenROAD. From the cluster pin (1443.2, 2116.8 um) it runs up on Metal2 to
+2119.74 um and then 409 um west on Metal3, to x = 1036.8 um, where it first climbs to Metal4.
+The diode that the global route stage placed for this pin (``cluster_diode_196`` at
+1440.96, 2131.92 um) joins the net by Metal3 and Via3 on a separate branch, so it reaches the
+pin only through Metal4. Up to Metal3 the cluster's port buffer sees the 409 um of Metal3
+without a diode, which is what the stricter deck reports.
+
+The flow did not see it because the cluster's abstract gives its pins no antenna values. We
+gave the ``beam_cluster`` master in top-14's database the gate area of each input (the sum of
+the cell inputs that its net drives inside the cluster, from the cells' LEF: 0.1092 um2 for
+``smp_i[2]``) and the diffusion area of each output, and ran ``check_antennas``. It reported
+one net, this one, with a Metal3 partial ratio of 750.90 and a cumulative ratio of 756.87
+against 200, the figures of the deck (750.9 on Metal3). With the values in place the flow's own
+antenna steps can judge and repair the nets into the clusters.
+
+The abstract stage now writes those values into the cluster's LEF: ``ANTENNAGATEAREA`` on each
+pin whose net drives cell inputs inside the block and ``ANTENNADIFFAREA`` on each pin that a
+cell inside drives. The wire inside the block, from the pin to those cells, is not carried.

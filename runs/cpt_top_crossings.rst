@@ -193,3 +193,13 @@ The ``[[crossing]]`` entry names ``to = ["u_cluster*.rst_n"]`` with scheme ``res
 takes the hardened clusters' ``rst_n`` pins as ends that are no flip-flop, and *signoff help
 levels* and *signoff help logic* describe no key that lets it follow a reset into a hardened
 block. The row stays a ``tool:`` row, and ``make check-reset-entry`` stands in.
+
+On 2026-12-26 the same command was run once more (``signoff`` 1.6d, top-14's build, its own
+output folder), after a new reading of *signoff help levels* and *signoff help logic*, which
+still describe no key for a reset into a hardened block. The row fails with the same line, and
+the other fourteen reset crossings and every synchroniser entry pass:
+
+.. code-block:: text
+
+   fail reset/rst_core_n: rst_core_n reaches u_cluster0.rst_n, which is no flip-flop, ...
+   pass reset/rst_adc_n: 14 crossings
