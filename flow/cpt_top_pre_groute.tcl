@@ -1,9 +1,10 @@
 # DIODES AT THE CLUSTER PINS
 # Sourced by the global route stage at the top, before global routing.
-# The cluster's abstract carries no antenna values, so check_antennas and repair_antennas
-# cannot see the gate area behind a cluster input or judge a net that a cluster output
-# drives. A diode is placed beside each cluster input and beside each gate that a cluster
-# output drives, and the placer legalises them next to their pins.
+# The cluster's abstract gives each pin the gate or diffusion area of the cells behind it,
+# but not the wire inside the block from the pin to those cells. A diode is placed beside
+# each cluster input and beside each gate that a cluster output drives, and the placer
+# legalises them next to their pins; check_antennas and repair_antennas then judge the
+# routed nets with the abstract's areas.
 set block [ord::get_db_block]
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 if {$diode eq "NULL"} {
