@@ -480,10 +480,17 @@ set_dont_touch $held_cells
 # of nine, which the first round's hold buffers had made, with a two-drive buffer
 # (g_lane[1].u_correlator/fanout24027) that drove 205 fF once routed: 0.55 ns, and the dump's
 # beam sums went from +0.421 ns after the first round to -0.150 ns. The ECO's repair uses no
-# buffer or inverter of less than four drives.
+# buffer or inverter of less than four drives. Delay cells are buffers too: with the two-drive
+# buffer barred, repair_design took sg13g2_dlygate4sd3_1 for its fan-out buffers
+# (fanout23897 to fanout23900 on the reset and slot stems, 1.2 ns each), and the first round
+# left -1.009 ns (run bc-12, first try). They are barred from the slew and setup repair and
+# left to the hold repair, which is meant to add delay.
+set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_inv_1 sg13g2_inv_2}
+set_dont_use $delay_cells
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -skip_last_gasp
+unset_dont_use $delay_cells
 # Hold repair in the cluster may not cost setup. At run bc-10 the trim and the gate balance
 # made some captures later, and hold repair, allowed to cost setup, put a 0.63 ns delay cell
 # on the stem of u_slot_seq/slot[3] to mend a hold path into the loop engine or an
@@ -495,8 +502,8 @@ unset_dont_touch $held_nets
 unset_dont_touch $held_cells
 
 # DIODES AT HARDENED BLOCKS
-# A hardened block's abstract has no antenna values, so the top's global route stage puts
-# a diode beside each block input and each gate that a block output drives. A cell that
+# A hardened block's abstract carries no wire inside the block, so the top's global route
+# stage puts a diode beside each block input and each gate that a block output drives. A cell that
 # this ECO puts on such a net had none: at run top-11 a port buffer fed by
 # u_cluster0/scan_out[1] read an antenna ratio of 514.2 on the kit's stricter deck. Each
 # block input and each gate on a block output's net gets a diode within 25 um, unless one
