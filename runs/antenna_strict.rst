@@ -180,3 +180,32 @@ antenna steps can judge and repair the nets into the clusters.
 The abstract stage now writes those values into the cluster's LEF: ``ANTENNAGATEAREA`` on each
 pin whose net drives cell inputs inside the block and ``ANTENNADIFFAREA`` on each pin that a
 cell inside drives. The wire inside the block, from the pin to those cells, is not carried.
+
+Run top-15
+----------
+
+The top's GDS of run top-15 (with bc-12's clusters, whose abstract carries the antenna areas)
+went through the same stricter deck, on one thread in 20 minutes. It reported 16 markers on two
+nets, both in the cluster's cell, each repeated on Metal4, Metal5, TopMetal1 and TopMetal2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gates (um, in the cluster's cell)
+     - ratios
+     - total
+     - verdict
+   * - 119.39 and 120.99, 196.97
+     - Metal4 185.6, Metal2 9.3, Metal3 7.0, Metal1 1.3
+     - 203.1
+     - may stand
+   * - 875.01 and 876.61, 675.05
+     - Metal4 181.3, Metal3 12.7, Metal2 11.0, Metal1 1.3
+     - 206.2
+     - may stand
+
+No net of the top's own is over 200, and the net into ``u_cluster1``'s ``smp_i[2]`` (782.0 at
+top-14) is gone: the top's antenna repair at global routing now saw the cluster pins, found 54
+violations and put in 36 diodes, and its repair after detailed routing 12 more. The cluster's own
+GDS was not run through the deck on its own; its cell is in the top's GDS, where the two nets
+above are its only markers. The ``antenna_strict`` row has left ``signoff/pending``.

@@ -1,6 +1,29 @@
 Sign-off runs and releases
 ==========================
 
+The make signoff of runs bc-12 and top-15
+-----------------------------------------
+
+The machine that held the build of bc-11 and top-14 was replaced, so this run began from an
+empty ``build/`` in a fresh clone, at eight threads:
+
+* At ``5159914`` (2026-12-26, 03:40 UTC) ``make -j2 signoff SIGNOFF_FLAGS=--record`` built both
+  syntheses and the cluster through detailed routing. Before the top's stages ran, ``f1970da``
+  changed a comment in the top's diode step and was pulled into the clone.
+* The cluster's ECO round 2 began at setup -1.009 ns (flow extraction): with the two-drive buffer
+  barred, the repair had taken delay cells as fan-out buffers. The run was stopped
+  (``runs/beam_cluster_bc12.rst``, First try).
+* At ``4eed9e3`` (05:03) the same command started again. Every stage through the cluster's
+  detailed routing was kept by its content key; it built the cluster's ECO (run bc-12), views
+  and GDS, signed the cluster off (SIGNOFF PASS, 28 passed) while it built the top from its
+  floorplan (run top-15), signed the top (SIGNOFF OPEN, 28 passed, crossings open on its
+  ``tool:`` row) and ran every own check with its failing case. It ended at 07:17 with
+  ``own check own-checks-timing failed`` and ``own check skew-schedule-document failed``, both
+  on the cluster's skew schedule at slow; every other own check and failing case passed.
+
+``runs/signoff.csv`` is that run's ``--record``. No release was cut from it, and the release
+bars were not run on it.
+
 The make signoff of runs bc-11 and top-14
 -----------------------------------------
 

@@ -85,3 +85,10 @@ top-14,cpt_top,repair,0.233,0,0.023,not run,not run,302901,81 chained repair buf
 top-14,cpt_top,groute,0.207,0,0.031,0,not run,306233,flow estimate
 top-14,cpt_top,route,0.275,,-0.110,0,0,,flow extraction at the start of ECO round 1; 49 electrical violations
 top-14,cpt_top,eco,0.407,0,0.052,0,0,309346,sign-off whole run: SIGNOFF OPEN (29 passed; crossings open on the tool row); flow extraction of the final database read +0.249 ns (runs/cpt_top_top14.rst)
+bc-12,beam_cluster,route,-0.229,,-0.035,0,0,,flow extraction at the start of ECO round 1; stages through detailed routing have bc-11's content keys and figures
+bc-12,beam_cluster,eco,-1.009,-113.187,-0.016,0,,,first try (stopped in round 2): flow extraction at the start of round 2; with the two-drive buffer barred the repair took 1.2 ns delay cells as fan-out buffers (beam_cluster_bc12.rst)
+bc-12,beam_cluster,eco,0.147,0,0.010,0,0,941225,sign-off whole run: SIGNOFF PASS (28 passed) with the kit's Liberty; flow extraction of the final database +0.147 ns and hold +0.014 ns; skew schedule misses at slow (beam_cluster_bc12.rst)
+top-15,cpt_top,repair,0.093,0,0.003,not run,not run,303676,flow estimate; on bc-12's views with antenna areas
+top-15,cpt_top,groute,0.064,0,0.031,0,not run,306996,flow estimate; antenna repair saw the cluster pins (54 then 24 violations; 36 diodes)
+top-15,cpt_top,route,0.278,,-0.076,0,0,,flow extraction at the start of ECO round 1; 55 electrical violations
+top-15,cpt_top,eco,0.233,0,0.021,0,0,309985,sign-off whole run: SIGNOFF OPEN (28 passed; crossings open on the tool row); flow extraction of the final database +0.233 ns and hold +0.030 ns (cpt_top_top15.rst)
