@@ -203,3 +203,12 @@ the other fourteen reset crossings and every synchroniser entry pass:
 
    fail reset/rst_core_n: rst_core_n reaches u_cluster0.rst_n, which is no flip-flop, ...
    pass reset/rst_adc_n: 14 crossings
+
+The whole sign-off run of top-15 (2026-12-26, ``signoff`` 1.6d, with bc-12's clusters, whose
+abstract now carries antenna areas) gave the same line on the row, with crossings 10 of 11 items
+passed:
+
+.. code-block:: text
+
+   OPEN  crossings    10 of 11 items passed, 52 s
+           fail reset/rst_core_n: rst_core_n reaches u_cluster0.rst_n, which is no flip-flop, ...
