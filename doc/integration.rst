@@ -10,16 +10,18 @@ top's timing and layout are built from them and a flat check of the chip needs t
 Status
 ------
 
-The layouts come from the ``make signoff`` at commit ``f27be19``: the cluster is run bc-11, and
-the top is run top-14 on bc-11's views. The cluster is signed off (SIGNOFF PASS). The top meets
-setup and hold in every mode and corner and passes every check but sign-off's crossings check
-on the reset into the clusters, which the check cannot follow (SIGNOFF OPEN). Flat timing
-through the hierarchy misses func setup at slow by 0.147 ns inside the clusters. The open items
-are listed at the end.
+The layouts come from the clean-checkout ``make signoff`` of commits ``5159914`` and
+``4eed9e3``: the cluster is run bc-12, and the top is run top-15 on bc-12's views. The cluster
+is signed off (SIGNOFF PASS). The top meets setup and hold in every mode and corner and passes
+every check but sign-off's crossings check on the reset into the clusters, which the check
+cannot follow (SIGNOFF OPEN). Flat timing through the hierarchy passes. Of the own checks, the
+cluster's skew schedule misses at slow by up to 9 ps at 43 accumulator-bank clock pins. The
+open items are listed at the end.
 
-The views were written again from bc-11 and top-14 with ``make views``. Unless a figure below
-names run bc-11 or top-14, it is one of runs bc-9 and top-12, whose layouts the earlier views
-came from; those figures were not measured again.
+The views were written again from bc-12 and top-15 with ``make views`` and read back with
+``make views-readback``. Unless a figure below names run bc-12 or top-15, it is one of the
+earlier runs it names, whose layouts the earlier views came from; those figures were not
+measured again.
 
 Views
 -----
@@ -54,9 +56,16 @@ the routed database ``build/LEVEL/final.odb``. The GDS is streamed from its DEF 
      - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
      - ``write_sdc`` in ``flow/views.tcl``
 
+The timing models are characterised with the kit's own cell and SRAM Liberty
+(``$PDK_ROOT/ihp-sg13g2/libs.ref``, cells at revision 0.1.4), which the flow, the own checks
+and sign-off (its ``[[corner]]`` entries) read as well. The copy of the cells' Liberty in
+OpenROAD-flow-scripts' IHP platform is an earlier revision (0.1.3); on run bc-11 the two put the
+cluster's worst setup path 0.238 ns apart at slow. The chip should time the views with the
+kit's revision.
+
 ``make views`` also writes the skew schedule and the hold-buffer report into ``build/views/``
 from the own timing checks, which read sign-off's parasitics, so it follows ``make signoff``.
-The copies of runs bc-11 and top-14 are *Pennywort-CPT skew schedule* and *Pennywort-CPT hold
+The copies of runs bc-12 and top-15 are *Pennywort-CPT skew schedule* and *Pennywort-CPT hold
 buffers*. ``make views-readback`` reads each view once: the LEFs into OpenROAD, the top's GDS
 with the cluster's in KLayout, and the top timed in OpenSTA with the cluster's models against
 flat timing of the same layout at every cluster pin (*Read-back of the hand-off views*).
@@ -229,25 +238,25 @@ placement. The script fails on a database without a clock tree
      - mean latency at fast (ns)
    * - ``cpt_top``
      - ``clk_core``
-     - 4.150 (run top-14)
-     - 1.804 (run top-14)
+     - 4.135 (run top-15)
+     - 1.795 (run top-15)
    * - ``cpt_top``
      - ``clk_adc``
-     - 1.498 (run top-14)
-     - 0.641 (run top-14)
+     - 1.502 (run top-15)
+     - 0.642 (run top-15)
    * - ``cpt_top``
      - ``clk_host``
-     - 1.490 (run top-14)
-     - 0.661 (run top-14)
+     - 1.494 (run top-15)
+     - 0.663 (run top-15)
    * - ``beam_cluster``
      - ``clk_core``
-     - 2.174 (run bc-11)
-     - 0.921 (run bc-11)
+     - 2.176 (run bc-12)
+     - 0.921 (run bc-12)
 
 The top's tree balances its own registers to the clusters' registers, so the top's mean
 ``clk_core`` latency also stands for the cluster registers behind it. From the top's
-``clk_core`` port to the cluster registers, the insertion delay is 4.238 ns on average and
-4.773 ns at most at slow, and 1.835 ns and 2.038 ns at fast (own check, run top-14, sign-off's
+``clk_core`` port to the cluster registers, the insertion delay is 4.225 ns on average and
+4.745 ns at most at slow, and 1.830 ns and 2.026 ns at fast (own check, run top-15, sign-off's
 parasitics), against 5.1 ns. The chip's clock tree balances against these figures. The limits and the 4.3 ns
 working target at slow are in *Pennywort-CPT plan*, Insertion delay and skew.
 
@@ -492,10 +501,14 @@ share, but no routed cluster has been solved with those feed points.
 Antennas at the boundary
 ------------------------
 
-The abstracts that ``write_abstract_lef`` writes carry no antenna values. Neither abstract of
-runs bc-9 and top-12 holds an ``ANTENNA`` statement. A tool one level up therefore cannot see the
-gate area behind an input pin or judge a net that an output pin drives. Sign-off's antenna check
-at the top passes in run top-12 without judging the cluster inputs, and says so.
+``write_abstract_lef`` gives the pins no antenna values, so the abstract stage
+(``flow/abstract.tcl``, ANTENNA VALUES) adds them: each pin whose net drives cell inputs inside
+the block gets ``ANTENNAGATEAREA``, the sum of those inputs' gate areas, and each pin that a cell
+inside drives gets ``ANTENNADIFFAREA``, the sum of the drivers' diffusion areas, both from the
+cells', SRAMs' and hardened blocks' own LEF. The wire inside the block, from the pin to those
+cells, is not carried. A tool one level up can then judge the nets across the block's edge.
+Until run top-14 the abstracts had no such values, and sign-off's antenna check at the top
+passed without judging the cluster inputs, and said so.
 
 The top protects the cluster pins itself. Before global routing its route stage
 (``flow/cpt_top_pre_groute.tcl``) puts an ``sg13g2_antennanp`` beside every cluster input pin and
@@ -533,7 +546,13 @@ connected. Its limit is a cumulative ratio of 200 (Ant.b), and a ratio up to 220
    * - top-14 (top with bc-11's clusters)
      - two in the cluster's cell, and one net at a sample input of ``u_cluster1``
      - 203.1, and 782.0 on Metal3 with no diode
-     - the first may stand; the second is over 220, cause not found (*Strict antenna deck on top-9 and bc-7*, Run top-14)
+     - the first may stand; the second is over 220: the net ran 409 um on Metal3 to the pin and
+       joined its diode only on Metal4, and the abstract had no antenna values, so the flow
+       could not see it (*Strict antenna deck on top-9 and bc-7*, Cause of top-14's net)
+   * - top-15 (top with bc-12's clusters, abstract with antenna areas)
+     - two in the cluster's cell
+     - 203.1 and 206.2
+     - both may stand; no net of the top's own (*Strict antenna deck on top-9 and bc-7*, Run top-15)
 
 The same holds one level up, since the chip's tools see no gate area behind a ``cpt_top`` input
 pin. We recommend that the chip put a diode beside each ``cpt_top`` input pin that it drives over
@@ -547,19 +566,18 @@ Open items
 The cluster is signed off; the top is not. The items below are listed in ``signoff/pending``
 with their figures, and the README gives the targets table.
 
-* Flat timing of the top reads func setup -0.147 ns at slow inside the clusters
-  (``u_slot_seq/slot[3]`` to the dump's beam sums), a path that the cluster alone signs off at
-  +0.088 ns (runs bc-11 and top-14). In the flat top that path's capture clock arrives 0.35 ns
-  ahead of its launch clock, against level with it in the cluster alone; the cause was not
-  analysed. The chip should be timed flat through the clusters.
+* The cluster's skew schedule misses at slow: 43 of its 1,448 accumulator-bank clock pins lie
+  more than 0.1 ns from their +0.50 ns intent, the worst at +0.609 ns, in banks 1 and 2 of lane
+  1 (run bc-12, *Pennywort-CPT skew schedule*). Fast passes. Hold and setup into and out of
+  those banks are met, flat and in the cluster alone; the miss is against the schedule's
+  tolerance, which the chip does not see at the cluster pins.
 * Sign-off cannot follow ``rst_core_n`` into the clusters; ``make check-reset-entry`` stands in
   and passes.
-* The skew schedule and ``clk_core`` skew now pass at both levels and both corners (runs bc-11
-  and top-14, *Pennywort-CPT skew schedule*): clk_core spreads 0.411 ns in the cluster and
-  0.544 ns at the top at slow, against 0.6 ns.
-* The cluster's timing model of run bc-11 reads up to 0.221 ns of slack more than the flat
-  layout at the cluster pins at slow (0.158 ns at fast), and cannot carry the latency-free
-  bounds (*Read-back of the hand-off views*). The chip should be timed flat through the
-  clusters. The LEF and GDS read-backs pass.
+* ``clk_core`` skew passes at both levels and both corners (runs bc-12 and top-15): it spreads
+  0.408 ns in the cluster and 0.472 ns at the top at slow, against 0.6 ns.
+* The cluster's timing model of run bc-12 reads up to 0.389 ns of setup slack and 0.109 ns of
+  hold slack more than the flat layout at the cluster pins at slow (0.243 and 0.051 ns at
+  fast), and cannot carry the latency-free bounds (*Read-back of the hand-off views*). The chip
+  should be timed flat through the clusters. The LEF and GDS read-backs pass.
 * The top's TopMetal2 supply straps stop 10 um inside the west and east edges, and its abstract
   obstructs TopMetal2 over the whole macro (see Power). The chip-level connection was not tried.

@@ -192,3 +192,47 @@ Fixes, not run yet: trim once more after the last detailed route, on the routed 
 database, by resizing only within one footprint (``sg13g2_buf_4``, ``sg13g2_dlygate4sd1_1`` and
 ``sg13g2_dlygate4sd2_1`` are all 3.84 um wide), and narrow the stop window. The miss stands in
 ``signoff/pending``.
+
+Trial of a trim after routing (bc-12-trim)
+------------------------------------------
+
+To try the fix before it goes into the flow, a copy of ``flow/eco.tcl`` outside the repository
+was run as a third round on a copy of bc-12's ``final.odb``, at six threads, with three
+changes: the trim resizes only among ``sg13g2_buf_4``, ``sg13g2_dlygate4sd1_1`` and
+``sg13g2_dlygate4sd2_1`` (one footprint) and adds no cell, it stops within 0.02 ns of the
+intent, and the slew, setup and hold repairs are left out. Detailed placement, the reroute
+and the fill are those of the ECO. The round took 25 minutes.
+
+Its extraction at the start read every bank's mean as the own check had read it from sign-off's
+parasitics (0.461 to 0.583 ns, the same to the picosecond). The trim resized the delay cell
+ahead of lane 1's bank 1 (``skew_delay_821148``) and bank 2 (``skew_delay_921149``) from
+``sg13g2_dlygate4sd2_1`` to ``sg13g2_dlygate4sd1_1``: 0.583 to 0.503 ns and 0.572 to 0.492 ns
+by its own measure. A second session on the result, with the same extraction and no change,
+read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - lane 1, bank 1 (ns)
+     - lane 1, bank 2 (ns)
+     - setup WNS (ns)
+     - hold WNS (ns)
+   * - bc-12 final
+     - 0.583
+     - 0.572
+     - +0.147
+     - +0.014
+   * - after the trial round
+     - 0.502
+     - 0.488
+     - +0.188
+     - +0.015
+
+The other banks moved by 0.005 ns at most, and the detailed route ended with no marker. So a
+trim on the routed database, within one footprint, lands where it measures. The trial
+measured bank means only, with the flow's extraction; the per-pin check and sign-off did not
+run on it, and the trial's database is not the project's: the fix has to go into the flow and
+be built again. Moving the trim into a round of its own changes the ECO stage, so the cluster's
+ECO, its sign-off and the whole top would be built again (about two and a half hours); that
+did not fit this session.

@@ -92,3 +92,4 @@ top-15,cpt_top,repair,0.093,0,0.003,not run,not run,303676,flow estimate; on bc-
 top-15,cpt_top,groute,0.064,0,0.031,0,not run,306996,flow estimate; antenna repair saw the cluster pins (54 then 24 violations; 36 diodes)
 top-15,cpt_top,route,0.278,,-0.076,0,0,,flow extraction at the start of ECO round 1; 55 electrical violations
 top-15,cpt_top,eco,0.233,0,0.021,0,0,309985,sign-off whole run: SIGNOFF OPEN (28 passed; crossings open on the tool row); flow extraction of the final database +0.233 ns and hold +0.030 ns (cpt_top_top15.rst)
+bc-12-trim,beam_cluster,eco,0.188,0,0.015,0,0,,trial: a trim-only third round on a copy of bc-12 final (resizes within one footprint and a 0.02 ns window); lane 1 banks 1 and 2 from 0.583 and 0.572 to 0.502 and 0.488 ns; flow extraction; not in the flow (beam_cluster_bc12.rst)

@@ -229,3 +229,34 @@ views-readback`` read them back:
 At slow in the functional mode, 343 clocked setup paths and 4 bound setup paths are more than
 0.05 ns optimistic in the model, and 64 clocked hold paths; at most 0.221 ns, where bc-9's
 views were up to 0.41 ns optimistic. The chip should still be timed flat through the clusters.
+
+Views of bc-12 and top-15
+-------------------------
+
+``make views`` wrote the views from runs bc-12 and top-15 in the build of the clean-checkout
+run, and ``make -k -o views views-readback`` read them back on 2026-12-26 (``make views``
+itself ended with an error on the skew-schedule document, whose one miss is the cluster's
+banks at slow; every view was written). The check's lines, by check and kind:
+
+.. code-block:: text
+
+   func, slow_1p08V_125C
+   setup bound      68 paths, hier-flat +1.766 to +2.085 ns, 68 over +0.050 ns
+   setup clocked   428 paths, hier-flat +0.004 to +0.389 ns, 366 over +0.050 ns
+   hold clocked    428 paths, hier-flat -0.224 to +0.109 ns, 73 over +0.050 ns
+   func, fast_1p32V_m40C
+   setup bound      68 paths, hier-flat +0.765 to +0.920 ns, 68 over +0.050 ns
+   setup clocked   428 paths, hier-flat -0.004 to +0.243 ns, 339 over +0.050 ns
+   hold clocked    428 paths, hier-flat -0.157 to +0.051 ns, 1 over +0.050 ns
+   shift, slow_1p08V_125C: setup bound 4 paths +5.193 to +5.395 ns (rst_n of each cluster);
+     clocked rows as in func
+   shift, fast_1p32V_m40C: setup bound 4 paths +2.119 to +2.218 ns; clocked rows as in func
+   VIEWS LEF PASS: 7 LEFs read, abstracts of beam_cluster and cpt_top
+   VIEWS GDS PASS: build/cpt_top/views/cpt_top.gds, every cell defined and filled, beam_cluster as in build/beam_cluster/views/beam_cluster.gds
+
+The model is optimistic by up to 0.389 ns on clocked setup paths at slow (366 of 428 paths
+over the 0.05 ns margin) and up to 0.109 ns on hold paths (73 over), and by 0.8 to 2.1 ns on
+the latency-free bounds of the sample bus, which it cannot carry. The section above quoted
+0.221 ns for bc-11's views, the low end of that run's summary range (-0.221 ns, a
+pessimistic path); its per-check lines were not kept, so the two runs are not compared here.
+The chip should be timed flat through the clusters.

@@ -15,48 +15,55 @@ The cluster is **signed off**: `signoff run` gives SIGNOFF PASS for `beam_cluste
 modes at every corner. The top is **not signed off**: it gives SIGNOFF OPEN, with every check
 passed but one `tool:` row, sign-off's crossings check, which cannot follow the core reset into
 the hardened clusters (the project's own `make check-reset-entry` stands in, and passes). Of the
-project's own checks, flat timing through the hierarchy still misses setup at slow by
-0.147 ns inside the clusters, and the kit's stricter antenna deck finds one net over its bar. Every open item is listed with its figure and cause in
+project's own checks, one misses: the skew schedule at slow, where 43 of the cluster's 1,448
+accumulator-bank clock pins lie up to 9 ps beyond the 100 ps allowed round their +0.50 ns
+intent. Flat timing through the hierarchy now passes, and the kit's stricter antenna deck finds
+no net over the ratio that may stand. Every open item is listed with its figure and cause in
 `signoff/pending`. The RTL is frozen at commit `d7930f6`; since then every clock gate is held
 open in reset (commit `38f8dcf`), and equivalence passes on both levels.
 
 ## Targets and results
 
-The figures come from the `make signoff` of commit `f27be19` (eight threads): run bc-11 for the
-cluster and run top-14 for the top, built on bc-11's views. `build/` held the clean-checkout
-build of commit `a9a458f`, and every stage whose content key had changed since was built again
-(the cluster from its repair stage, the top from its floorplan). The run was restarted once
-after the cluster's first sign-off run was stopped; `runs/release.rst` records how.
-Sign-off uses extracted parasitics, 5% derate and 220 ps setup uncertainty. The own checks ran
-on the same layouts with sign-off's parasitics.
+The figures come from one `make -j2 signoff SIGNOFF_FLAGS=--record` from a clean checkout
+(`build/` empty, eight threads), begun at commit `5159914` on 2026-12-26: run bc-12 for the
+cluster and run top-15 for the top, built on bc-12's views. It was stopped once, in the
+cluster's second ECO round, and began again at commit `4eed9e3`, which changes only the ECO's
+repair (the first try is in `runs/beam_cluster_bc12.rst`); every stage before the ECO was kept
+by its content key. Between the two, commit `f1970da` changed a comment in the top's diode step,
+before the top's stages ran. Sign-off uses extracted parasitics, 5% derate, 220 ps setup
+uncertainty and, from this run on, the kit's own cell Liberty (`libs.ref`, revision 0.1.4), which
+the flow, the views and the own checks read too: by default sign-off read the earlier copy in
+OpenROAD-flow-scripts' platform (revision 0.1.3), and on run bc-11 the two put the cluster's
+worst setup path 0.238 ns apart (`runs/beam_cluster_bc12.rst`). The own checks ran on the same
+layouts with sign-off's parasitics.
 
-| target | limit | beam_cluster (bc-11) | cpt_top (top-14) | source |
+| target | limit | beam_cluster (bc-12) | cpt_top (top-15) | source |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | **PASS** (29 passed) | OPEN (29 passed; open: crossings, a `tool:` row) | signoff |
-| setup, all modes and corners | no violation | met (+0.088 ns at slow, func) | met (+0.407 ns) | signoff slack |
-| hold, all modes and corners | no violation | met (+0.051 ns at fast) | met (+0.052 ns at fast), shift included | signoff slack |
-| flat timing through the hierarchy | no violation | | **func setup -0.147 ns** at slow inside `u_cluster1` (`u_slot_seq/slot[3]` to the dump's beam sums); func hold and shift met at both corners | own check |
+| sign-off | SIGNOFF PASS | **PASS** (28 passed) | OPEN (28 passed; open: crossings, a `tool:` row) | signoff |
+| setup, all modes and corners | no violation | met (+0.147 ns at slow, func) | met (+0.233 ns at slow, func) | signoff slack |
+| hold, all modes and corners | no violation | met (+0.010 ns at fast, func and shift) | met (+0.021 ns at fast, shift; +0.033 ns func) | signoff slack |
+| flat timing through the hierarchy | no violation | | met: func setup +0.150 ns at slow, hold +0.019 ns at fast; shift setup +4.714 ns, hold +0.019 ns | own check |
 | slew, capacitance, fanout | Liberty and kit limits | met; every port buffered | met; every port buffered | signoff electrical |
-| clk_core insertion delay | 2.7 ns in a partition, 5.1 ns through the hierarchy | 2.674 ns at slow (mean 2.174) | 4.773 ns at slow through the hierarchy (mean 4.238, working target 4.3) | own check |
-| skew apart from scheduled offsets | 0.6 ns per domain | clk_core 0.411 ns at slow, 0.209 ns at fast | clk_core 0.544 ns at slow, 0.284 at fast; clk_adc 0.021, clk_host 0.102 ns | own check |
-| scheduled offsets | each within 100 ps of intent, at most 1.0 ns | pass at both corners: SRAMs -0.820 and -0.798 ns against -0.80; accumulator banks +0.504 ns mean (spread 0.173) against +0.50 | pass at both corners: tables and FIFO write clock within 0.04 ns of -0.80, FIFO `B_CLK` -0.014 ns against 0 | own check, `doc/skew_schedule.rst` |
+| clk_core insertion delay | 2.7 ns in a partition, 5.1 ns through the hierarchy | 2.689 ns at slow (mean 2.176) | 4.745 ns at slow through the hierarchy (mean 4.225, working target 4.3) | own check |
+| skew apart from scheduled offsets | 0.6 ns per domain | clk_core 0.408 ns at slow, 0.207 ns at fast | clk_core 0.472 ns at slow, 0.245 at fast; clk_adc 0.039, clk_host 0.073 ns | own check |
+| scheduled offsets | each pin within 100 ps of intent, at most 1.0 ns | **misses at slow**: accumulator banks +0.511 ns mean against +0.50, 43 of 1,448 pins beyond +0.60 (worst +0.609, lane 1, banks 1 and 2); SRAMs -0.827 and -0.800 ns against -0.80; fast passes | pass at both corners: tables -0.867 and -0.779 ns, FIFO write clock -0.865 ns against -0.80, FIFO `B_CLK` +0.005 ns against 0 | own check, `doc/skew_schedule.rst` |
 | port skew | 1.2 ns | pass | pass (clk_scan in shift included) | signoff clocks |
-| hold buffers | under 8% of cell area | 1.65% | 0.75% | own check, `doc/hold_buffers.rst` |
-| utilisation | 56% | 55.8% | 55.5% of the band | own check |
+| hold buffers | under 8% of cell area | 1.66% | 0.80% | own check, `doc/hold_buffers.rst` |
+| utilisation | 56% | 55.8% | 55.6% of the band | own check |
 | plain channels between clusters | 20 um or less | | 20.0 um | own check |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no TopMetal2 | pass | own check |
-| static IR drop | 1.5% | 0.031% | 0.367% | signoff ir |
-| grid current density | technology LEF DC limits | worst Metal1 rail 16% of its limit | worst Metal1 rail 17% of its limit | own check |
-| DRC, LVS, antennas, routing | clean | clean | clean (cluster inputs not judged: the abstract has no antenna values) | signoff |
-| stricter antenna deck | ratio 220 may stand | worst 203.1 in the cluster's cell (in the top's GDS) | **one net at 782.0** (Metal3), at a sample input of `u_cluster1` | `runs/antenna_strict.rst` |
+| static IR drop | 1.5% | 0.032% | 0.377% | signoff ir |
+| grid current density | technology LEF DC limits | worst Metal1 rail 16% of its limit | worst Metal1 rail 14% of its limit | own check |
+| DRC, LVS, antennas, routing | clean | clean | clean; the cluster's abstract now carries antenna areas, and sign-off no longer notes the cluster inputs as not judged | signoff |
+| stricter antenna deck | ratio 220 may stand | two nets in the cluster's cell, 203.1 and 206.2 (in the top's GDS) | no net of the top's own | `runs/antenna_strict.rst` |
 | gate-level simulation | bench passes | pass | pass | signoff gatesim |
 | crossings | every crossing listed and synchronised | pass | pass, except the reset into the cluster pins, which sign-off cannot follow (own check `check-reset-entry` passes) | signoff crossings |
 | scan shift through every chain | no mismatch | 4 chains pass | 20 chains pass | own check |
 | four-state reset run, clock gates open in reset | no unknown control output | | pass | own check |
-| power (workload) | recorded | 48.3 mW | 208.1 mW with the four clusters | signoff power |
+| power (workload) | recorded | 48.9 mW | 210.7 mW with the four clusters | signoff power |
 | throughput (`bench_cycles_per_sample`) | 4.0 cycles or less | 4.00 | 4.00 | signoff bench |
 | mutants, coverage | as locked | pass | pass | signoff |
-| cells | estimated 17,000 a cluster and 12,000 of the top's own, 80,000 placed; at most 51,000 and 36,000 | 39,495 logic cells, 53,458 placed | 13,920 logic cells of its own, 19,881 placed; 171,900 logic with the four clusters | signoff size |
+| cells | estimated 17,000 a cluster and 12,000 of the top's own, 80,000 placed; at most 51,000 and 36,000 | 39,495 logic cells, 53,470 placed | 13,920 logic cells of its own, 19,941 placed; 171,900 logic with the four clusters | signoff size |
 | die | at most 947.52 x 2,131.92 um and 3,870.24 x 2,430.54 um (frozen outline) | 938.40 x 2,105.46 um | 3,833.76 x 2,407.86 um | signoff goals |
 
 The cells are well above the specification's estimates; *Pennywort-CPT plan*, Correlator lanes
@@ -64,7 +71,8 @@ and Measured at first synthesis, give the figures and the difference.
 
 ## Release bars of bc-11 and top-14
 
-`signoff run --release` on the same build gave SIGNOFF PASS for `beam_cluster` (30 passed) and
+The release bars were not run on bc-12 and top-15. `signoff run --release` on the build of
+bc-11 and top-14 gave SIGNOFF PASS for `beam_cluster` (30 passed) and
 SIGNOFF FAIL for `cpt_top` (30 passed; failed: crossings, the `tool:` row, which the release bars
 do not admit). No new release was cut; release 1.0 below stands (`runs/release.rst`).
 
@@ -86,7 +94,7 @@ timing the top with the cluster's model fails against flat timing (`runs/views_r
 
 | folder | contents |
 |---|---|
-| `doc/` | *Pennywort-CPT plan*, *Pennywort-CPT interface* (the specification), *Pennywort-CPT design review*, *Pennywort-CPT integration notes*, and the generated *Pennywort-CPT skew schedule* and *Pennywort-CPT hold buffers* of runs bc-11 and top-14 |
+| `doc/` | *Pennywort-CPT plan*, *Pennywort-CPT interface* (the specification), *Pennywort-CPT design review*, *Pennywort-CPT integration notes*, and the generated *Pennywort-CPT skew schedule* and *Pennywort-CPT hold buffers* of runs bc-12 and top-15 |
 | `rtl/` | SystemVerilog, one module per file; SRAMs, clock gates and clock muxes behind wrappers |
 | `model/` | bit-exact Python reference model (`python3 -m model.cpt_model --selftest`) |
 | `tb/`, `tests/cases/` | self-checking top-level bench and its model-generated cases (`python3 tests/cases/gen_cases.py`) |
@@ -116,26 +124,27 @@ layer map are read, not copied).
 
 Each is in `signoff/pending` with its figure.
 
-- Flat timing through the hierarchy misses func setup at slow by 0.147 ns inside the clusters,
-  on the same path (`u_slot_seq/slot[3]` to the dump's beam sums) that the cluster alone signs
-  off at +0.088 ns. In the flat top that path's capture clock arrives 0.35 ns ahead of its
-  launch clock, against level with it in the cluster alone, and 0.30 ns of that is given back as
-  reconvergence pessimism. The cause of the difference was not analysed. The cluster's own
-  sign-off does not time it (`signoff help levels`: flat timing is not judged).
+- The skew schedule misses at slow in the cluster: 43 of the 1,448 accumulator-bank clock pins
+  lie more than 0.1 ns from their +0.50 ns intent, the worst at +0.609 ns, all in banks 1 and 2
+  of lane 1 (bank means +0.583 and +0.572 ns). The ECO's last trim left those banks at +0.540
+  and +0.529 ns, at the edge of its 0.04 ns stop window, with a buffer or a larger delay cell
+  on nets that had no wires yet; routing then made them 0.04 ns later. The fix is a trim on
+  the routed and extracted database after the last detailed route, by resizing within one
+  cell footprint, with a tighter window. A trial on a copy of bc-12's database brought the two
+  banks to +0.502 and +0.488 ns by the flow's extraction; it is not in the flow yet, and the
+  design was not built with it (`runs/beam_cluster_bc12.rst`). Fast passes, as do the SRAM
+  offsets and every offset at the top.
 - Sign-off's crossings check cannot follow `rst_core_n` into the hardened clusters (a `tool:`
-  row, tried again with `signoff` 1.6d on 2026-12-25 and still so). The project's own
+  row, tried again with `signoff` 1.6d on 2026-12-25 and 2026-12-26 and still so). The project's own
   `make check-reset-entry` stands in: it walks from each cluster's `rst_n` back to the port
   through buffers only and requires the cluster's own reset crossing to pass. So the top gives
   SIGNOFF OPEN, not PASS, and is not released.
-- Reading the views back (`make views-readback`) fails on timing: on bc-11's and top-14's
+- Reading the views back (`make views-readback`) fails on timing: on bc-12's and top-15's
   views, the cluster's timing model is more optimistic than the flat layout at the cluster pins
-  by up to 0.221 ns at slow and 0.158 ns at fast (bc-9's: 0.41 ns), and it cannot carry the
-  latency-free bounds or the shift-mode reset path (`runs/views_readback.rst`). Integration
-  should time the chip flat through the clusters. The LEF and GDS read-backs pass.
-- The kit's stricter antenna deck finds one net over the 220 that may stand in top-14's GDS:
-  a ratio of 782.0 on Metal3, with no diode, at two gates inside `u_cluster1` beside its
-  `smp_i[2]` and `smp_i[3]` pins. Sign-off's antenna check passes. The cause was not found
-  (`runs/antenna_strict.rst`).
+  on clocked paths by up to 0.389 ns for setup and 0.109 ns for hold at slow (0.243 and
+  0.051 ns at fast), and it cannot carry the latency-free bounds of the sample bus or the
+  shift-mode reset path (`runs/views_readback.rst`). Integration should time the chip flat
+  through the clusters. The LEF and GDS read-backs pass.
 - The top's abstract obstructs TopMetal2 over the whole macro, and its supply straps on that
   layer stop 10 um inside the west and east edges, so the chip's grid can reach them only at the
   strap ends. This was not tried at chip level.
