@@ -207,7 +207,7 @@ Its extraction at the start read every bank's mean as the own check had read it 
 parasitics (0.461 to 0.583 ns, the same to the picosecond). The trim resized the delay cell
 ahead of lane 1's bank 1 (``skew_delay_821148``) and bank 2 (``skew_delay_921149``) from
 ``sg13g2_dlygate4sd2_1`` to ``sg13g2_dlygate4sd1_1``: 0.583 to 0.503 ns and 0.572 to 0.492 ns
-by its own measure. A second session on the result, with the same extraction and no change,
+by its own measure. A second OpenROAD run on the result, with the same extraction and no change,
 read:
 
 .. list-table::
@@ -235,4 +235,4 @@ measured bank means only, with the flow's extraction; the per-pin check and sign
 run on it, and the trial's database is not the project's: the fix has to go into the flow and
 be built again. Moving the trim into a round of its own changes the ECO stage, so the cluster's
 ECO, its sign-off and the whole top would be built again (about two and a half hours); that
-did not fit this session.
+was not done for this run.
