@@ -13,6 +13,8 @@ export FLOW_DIR := flow
 LEVELS := beam_cluster cpt_top
 CTS_SCRIPT_beam_cluster := flow/cts.tcl
 CTS_SCRIPT_cpt_top := flow/cpt_top_cts.tcl
+GLOBAL_PLACE_SCRIPT_beam_cluster := flow/global_place.tcl
+GLOBAL_PLACE_SCRIPT_cpt_top := flow/cpt_top_global_place.tcl
 IMAGE_WIDTH_beam_cluster := 300
 IMAGE_WIDTH_cpt_top := 900
 OPENROAD := openroad -no_init -no_splash -exit
@@ -55,7 +57,7 @@ define level_rules
 KEY_scan_$(1) := $$(call key,$$(KEY_floorplan_$(1)),flow/scan.tcl $(COMMON))
 KEY_pdn_$(1) := $$(call key,$$(KEY_scan_$(1)),flow/pdn.tcl flow/$(1)_pdn.tcl $(COMMON))
 KEY_tap_$(1) := $$(call key,$$(KEY_pdn_$(1)),flow/tap.tcl $(COMMON))
-KEY_global_place_$(1) := $$(call key,$$(KEY_tap_$(1)),flow/global_place.tcl flow/scan_stitch.tcl flow/rc.tcl flow/report.tcl $$(SDC_$(1)) $(COMMON))
+KEY_global_place_$(1) := $$(call key,$$(KEY_tap_$(1)),$$(GLOBAL_PLACE_SCRIPT_$(1)) flow/scan_stitch.tcl flow/rc.tcl flow/report.tcl $$(SDC_$(1)) $(COMMON))
 KEY_place_$(1) := $$(call key,$$(KEY_global_place_$(1)),flow/place.tcl flow/rc.tcl flow/report.tcl $$(SDC_$(1)) $(COMMON))
 KEY_cts_$(1) := $$(call key,$$(KEY_place_$(1)),$$(CTS_SCRIPT_$(1)) flow/rc.tcl flow/report.tcl $$(SDC_$(1)) $(COMMON))
 KEY_skew_$(1) := $$(call key,$$(KEY_cts_$(1)),flow/skew.tcl constraints/$(1).skew flow/rc.tcl flow/report.tcl $$(SDC_$(1)) $(COMMON))
@@ -92,7 +94,7 @@ $$(call stamp,$(1),tap): $$(call stamp,$(1),pdn)
 
 $$(call stamp,$(1),global_place): $$(call stamp,$(1),tap)
 	rm -f $(BUILD)/$(1)/stamps/global_place.*
-	$$(call run_openroad,$(1),global_place,flow/global_place.tcl)
+	$$(call run_openroad,$(1),global_place,$$(GLOBAL_PLACE_SCRIPT_$(1)))
 	touch $$@
 
 $$(call stamp,$(1),place): $$(call stamp,$(1),global_place)
@@ -133,9 +135,11 @@ $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v: $$(call s
 	test -f $$@ && touch $$@
 
 $$(call stamp,$(1),eco): $$(call stamp,$(1),route)
-	rm -f $(BUILD)/$(1)/stamps/eco.*
+	rm -f $(BUILD)/$(1)/stamps/eco.* $(BUILD)/$(1)/eco[123].odb
 	$$(call run_openroad,$(1),eco,flow/eco.tcl,ECO_ROUND=1)
 	$$(call run_openroad,$(1),eco2,flow/eco.tcl,ECO_ROUND=2)
+	$$(call run_openroad,$(1),eco3,flow/eco.tcl,ECO_ROUND=3)
+	$$(call run_openroad,$(1),eco_final,flow/eco.tcl,ECO_ROUND=final)
 	touch $$@
 	touch $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v
 

@@ -373,6 +373,30 @@ foreach iterm $loads {
     $iterm disconnect
     $iterm connect [leg $net $from $to clock_feed_[string map {/ _} [[$iterm getInst] getName]]]
 }
+
+# LONG LEAVES
+# The builder's sink clusters can reach far past their 100 um. With the top placed on virtual
+# repair, the leaf buffer clkbuf_leaf_23 at x 1,319 um drove u_dyn_interp/t0_wen and t0_ren,
+# 650 um to the west beside their knot table, with six registers to the east: 183 ps of clock
+# slew at typ against the limit of 150 (trial top-16-virtual, sign-off). A register more than
+# 200 um from its leaf buffer is fed through a buf_8 half way along.
+set far_sinks 0
+foreach net [$block getNets] {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match clkbuf_leaf_* [[$driver getInst] getName]]} continue
+    set from [location $driver]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set to [location $iterm]
+        if {[distance $from $to] <= 200.0} continue
+        set x [expr {([lindex $from 0] + [lindex $to 0]) / 2}]
+        set y [expr {([lindex $from 1] + [lindex $to 1]) / 2}]
+        $iterm disconnect
+        incr far_sinks
+        $iterm connect [add_buffer clock_far_$far_sinks sg13g2_buf_8 $x $y $net]
+    }
+}
+puts "$far_sinks registers fed apart from their leaf"
 set_propagated_clock [all_clocks]
 detailed_placement
 

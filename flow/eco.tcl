@@ -1,12 +1,36 @@
 source $::env(FLOW_DIR)/corners.tcl
 
 # ROUNDS
-# The ECO runs twice, each round in a session of its own. Round 1 repairs the routed
+# The ECO runs three rounds, each in a session of its own. Round 1 repairs the routed
 # database and writes eco1.odb; round 2 extracts that afresh and repairs what round 1 left,
-# since round 1 sizes its new cells on nets that have no wires yet, and writes the final
-# database. Round 2 changes nothing when the extraction shows no miss.
+# since round 1 sizes its new cells on nets that have no wires yet, and writes eco2.odb.
+# Round 3 only trims the skew schedule on eco2.odb and writes eco3.odb (see SCHEDULE TRIM).
+# A session of its own then writes the final database, DEF and netlist from eco3.odb.
+#
+# A round that changes nothing copies its source database unchanged. A database written in
+# a session that has extracted parasitics lacks the router's minimum-area patches, since
+# extraction drops them: a trial round 3 that wrote the top's database after extraction,
+# with nothing to trim, gave 14,811 minimum-area markers in sign-off's DRC (trial
+# top-16-virtual). A round that changes cells reroutes every net, which puts the patches
+# back.
 set eco_round $::env(ECO_ROUND)
-set source [dict get {1 route.odb 2 eco1.odb} $eco_round]
+if {$eco_round eq "final"} {
+    read_db $out/eco3.odb
+    write_db $out/final.odb
+    write_def $out/final.def
+    write_verilog $out/final.v
+    exit
+}
+set source [dict get {1 route.odb 2 eco1.odb 3 eco2.odb} $eco_round]
+# Round 3 changes cells only within one footprint, 3.84 um wide, so that no cell moves
+set footprint_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_buf_4}
+proc round_cells {table} {
+    global eco_round footprint_cells
+    if {$eco_round < 3} {
+        return $table
+    }
+    return [dict filter $table script {cell delay} {expr {$cell in $footprint_cells}}]
+}
 read_db $out/$source
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
@@ -81,14 +105,13 @@ foreach bterm [$block getBTerms] {
 set unbuffered [llength [unbuffered_ports $ports]]
 puts "unbuffered ports before $unbuffered"
 
-proc write_final {out} {
-    write_db $out/final.odb
-    write_def $out/final.def
-    write_verilog $out/final.v
+proc keep_source {} {
+    global out source eco_round
+    file copy -force $out/$source $out/eco$eco_round.odb
 }
 if {$eco_round == 2 && $setup_wns >= 0 && $hold_wns >= 0 && $electrical == 0 && $unbuffered == 0} {
-    puts "eco round 2: nothing to repair"
-    write_final $out
+    puts "eco round 2: nothing to repair, $source kept"
+    keep_source
     exit
 }
 remove_fillers
@@ -123,6 +146,7 @@ global_route -start_incremental
 # difference of the two clocks' arrivals at its mux. The functional clocks never pass
 # through these cells.
 set shift_muxes {clk_core u_clkmux_core/u_mux clk_adc u_clkmux_adc/u_mux clk_host u_clkmux_host/u_mux}
+set shift_changes 0
 if {[$block findInst u_clkmux_adc/u_mux] ne "NULL"} {
     create_clock -name shift_probe -period 40.0 [get_ports clk_scan]
     set_propagated_clock [get_clocks shift_probe]
@@ -161,7 +185,7 @@ if {[$block findInst u_clkmux_adc/u_mux] ne "NULL"} {
         return $chain
     }
     # Slow-corner delays into a buf_16 input, as the clock tree stage uses them
-    set delay_cells {sg13g2_dlygate4sd3_1 0.56 sg13g2_dlygate4sd2_1 0.29 sg13g2_dlygate4sd1_1 0.20 sg13g2_buf_2 0.10}
+    set delay_cells [round_cells {sg13g2_dlygate4sd3_1 0.56 sg13g2_dlygate4sd2_1 0.29 sg13g2_dlygate4sd1_1 0.20 sg13g2_buf_2 0.10}]
     for {set step 0} {$step < 12} {incr step} {
         set means [shift_means $shift_muxes]
         set resized 0
@@ -172,6 +196,7 @@ if {[$block findInst u_clkmux_adc/u_mux] ne "NULL"} {
             # more than 0.03 ns
             set best ""
             foreach inst [shift_chain $block $mux] {
+                if {![dict exists $delay_cells [[$inst getMaster] getName]]} continue
                 set delay [dict get $delay_cells [[$inst getMaster] getName]]
                 dict for {candidate candidate_delay} $delay_cells {
                     set change [expr {$delay - $candidate_delay}]
@@ -189,6 +214,7 @@ if {[$block findInst u_clkmux_adc/u_mux] ne "NULL"} {
             puts [format "shift: %s %.3f ns from the core's mean; %s to %s" $clock $late [$inst getName] $candidate]
             replace_cell [$inst getName] $candidate
             incr resized
+            incr shift_changes
         }
         if {!$resized} break
     }
@@ -211,9 +237,19 @@ if {[$block findInst u_clkmux_adc/u_mux] ne "NULL"} {
 # 0.06 ns early once no resize helps gets one more delay cell, which adds about 0.1 ns at
 # the least: on bc-9's routed database a buffer beside a pin 0.056 ns early left it 0.058 ns
 # late. The slow corner decides, as in the skew stage; the fast offsets follow from the
-# same cells.
-set trim_cells {sg13g2_dlygate4sd3_1 0.56 sg13g2_dlygate4sd2_1 0.29 sg13g2_dlygate4sd1_1 0.20
-    sg13g2_buf_2 0.10 sg13g2_buf_4 0.08 sg13g2_buf_8 0.07}
+# same cells. Rounds 1 and 2 stop within 0.04 ns of the intent.
+#
+# They measure each change on nets that have no wires yet, and routing moves the offsets
+# again: at run bc-12 round 2 left lane 1's banks 1 and 2 at +0.540 and +0.529 ns, and the
+# routed database read +0.583 and +0.572 ns against +0.50 at slow (sign-off's parasitics), 43
+# pins more than 0.1 ns from the intent. Round 3 therefore trims the routed database of
+# round 2 once more, within 0.02 ns: it only resizes within one footprint, so no cell moves
+# and no net changes its length, adds no cell and repairs nothing. Such a round on a copy of
+# bc-12's final database brought those banks to +0.502 and +0.488 ns, with setup +0.188 and
+# hold +0.015 ns (run bc-12-trim, flow extraction).
+set trim_cells [round_cells {sg13g2_dlygate4sd3_1 0.56 sg13g2_dlygate4sd2_1 0.29 sg13g2_dlygate4sd1_1 0.20
+    sg13g2_buf_2 0.10 sg13g2_buf_4 0.08 sg13g2_buf_8 0.07}]
+set trim_window [dict get {1 0.04 2 0.04 3 0.02} $eco_round]
 set trim_rows {}
 set handle [open constraints/$level.skew]
 foreach line [split [read $handle] \n] {
@@ -300,11 +336,11 @@ proc trim_mean {names} {
 # returns the offset reached
 set trimmed 0
 proc trim_tap {label tap_iterm served reference intent} {
-    global trim_cells trimmed eco_round block
+    global trim_cells trim_window trimmed eco_round block
     set tap [get_pins [trim_sta_name "[[$tap_iterm getInst] getName]/[[$tap_iterm getMTerm] getName]"]]
     set offset [expr {[trim_mean $served] - $reference}]
     set start $offset
-    for {set step 0} {$step < 6 && abs($offset - $intent) > 0.04} {incr step} {
+    for {set step 0} {$step < 6 && abs($offset - $intent) > $trim_window} {incr step} {
         set error [expr {$offset - $intent}]
         # Resizes whose table change has the right sign and does not pass the intent by
         # more than 0.03 ns, the largest first
@@ -338,7 +374,7 @@ proc trim_tap {label tap_iterm served reference intent} {
         }
         if {$kept} continue
         # No resize helps: a tap that is still early gets a delay cell beside it
-        if {$offset - $intent < -0.06} {
+        if {$eco_round < 3 && $offset - $intent < -0.06} {
             set best ""
             dict for {candidate delay} $trim_cells {
                 if {$delay > $intent - $offset + 0.03} continue
@@ -433,6 +469,11 @@ if {[llength $trim_rows]} {
     }
     puts "schedule trim and gate balance: $trimmed changes"
 }
+if {$eco_round == 3 && $trimmed == 0 && $shift_changes == 0} {
+    puts "eco round 3: no offset to trim, $source kept"
+    keep_source
+    exit
+}
 
 # Buffers are placed just inside the core from their port
 set core [$block getCoreArea]
@@ -469,6 +510,20 @@ puts "$added port buffers added"
 # otherwise take the port buffers out again.
 set held_nets [get_nets [lmap bterm $ports {[$bterm getNet] getName}]]
 set held_cells [get_cells -of_objects [get_pins -of_objects $held_nets]]
+# The net into each output port's buffer is held too. A repair that splits such a net's
+# loads must put a buffer before the held port buffer, which it cannot do, and the session
+# stops (RSZ-3006 on port_net14697, a net from an input port's buffer that also fed an
+# output port's buffer, trial top-16-virtual).
+foreach bterm $ports {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set input [[$iterm getInst] findITerm A]
+        if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+            set held_nets [concat $held_nets [get_nets [trim_sta_name [[$input getNet] getName]]]]
+        }
+    }
+}
 set_dont_touch $held_nets
 set_dont_touch $held_cells
 
@@ -485,19 +540,23 @@ set_dont_touch $held_cells
 # (fanout23897 to fanout23900 on the reset and slot stems, 1.2 ns each), and the first round
 # left -1.009 ns (run bc-12, first try). They are barred from the slew and setup repair and
 # left to the hold repair, which is meant to add delay.
-set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
-set_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_inv_1 sg13g2_inv_2}
-set_dont_use $delay_cells
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05 -skip_last_gasp
-unset_dont_use $delay_cells
-# Hold repair in the cluster may not cost setup. At run bc-10 the trim and the gate balance
-# made some captures later, and hold repair, allowed to cost setup, put a 0.63 ns delay cell
-# on the stem of u_slot_seq/slot[3] to mend a hold path into the loop engine or an
-# accumulator; that stem also feeds the dump's beam sums, whose setup then fell from met (the
-# repair's own estimate, +0.116 ns) to -0.489 ns after rerouting, and the final database read
-# -0.401 ns (flow extraction).
-repair_timing -hold -hold_margin 0.03 {*}[dict get {beam_cluster {} cpt_top {-allow_setup_violations}} $level]
+# Round 3 repairs nothing, since a cell that it added would again be sized on a net with no
+# wires.
+if {$eco_round < 3} {
+    set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+    set_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_inv_1 sg13g2_inv_2}
+    set_dont_use $delay_cells
+    repair_design -slew_margin 10 -cap_margin 10
+    repair_timing -setup -setup_margin 0.05 -skip_last_gasp
+    unset_dont_use $delay_cells
+    # Hold repair in the cluster may not cost setup. At run bc-10 the trim and the gate balance
+    # made some captures later, and hold repair, allowed to cost setup, put a 0.63 ns delay cell
+    # on the stem of u_slot_seq/slot[3] to mend a hold path into the loop engine or an
+    # accumulator; that stem also feeds the dump's beam sums, whose setup then fell from met (the
+    # repair's own estimate, +0.116 ns) to -0.489 ns after rerouting, and the final database read
+    # -0.401 ns (flow extraction).
+    repair_timing -hold -hold_margin 0.03 {*}[dict get {beam_cluster {} cpt_top {-allow_setup_violations}} $level]
+}
 unset_dont_touch $held_nets
 unset_dont_touch $held_cells
 
@@ -626,11 +685,7 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 global_connect
 
-if {$eco_round == 1} {
-    write_db $out/eco1.odb
-} else {
-    write_final $out
-}
+write_db $out/eco$eco_round.odb
 puts "unbuffered ports after [llength [unbuffered_ports $ports]]"
 # The next round, or sign-off, measures this database afresh: extracting it again in this
 # session counted the first extraction's scaling twice (runs bc-8 and top-11).
