@@ -21,7 +21,7 @@ if {$eco_round eq "final"} {
     write_verilog $out/final.v
     exit
 }
-set source [dict get {1 route.odb 2 eco1.odb 3 eco2.odb} $eco_round]
+set source_db [dict get {1 route.odb 2 eco1.odb 3 eco2.odb} $eco_round]
 # Round 3 changes cells only within one footprint, 3.84 um wide, so that no cell moves
 set footprint_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_buf_4}
 proc round_cells {table} {
@@ -31,7 +31,7 @@ proc round_cells {table} {
     }
     return [dict filter $table script {cell delay} {expr {$cell in $footprint_cells}}]
 }
-read_db $out/$source
+read_db $out/$source_db
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 source $::env(FLOW_DIR)/flow_limits.tcl
@@ -59,7 +59,7 @@ set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/eco$eco_round.electrical.rpt
 set electrical [regexp -all {VIOLATED} [exec cat $out/eco$eco_round.electrical.rpt]]
 puts [format "eco round %d on %s: setup %.3f ns, hold %.3f ns, %d electrical violations" \
-    $eco_round $source $setup_wns $hold_wns $electrical]
+    $eco_round $source_db $setup_wns $hold_wns $electrical]
 
 # PORT BUFFERS
 # Sign-off wants a buffer between every switching port and its logic. Delay cells count
@@ -106,11 +106,11 @@ set unbuffered [llength [unbuffered_ports $ports]]
 puts "unbuffered ports before $unbuffered"
 
 proc keep_source {} {
-    global out source eco_round
-    file copy -force $out/$source $out/eco$eco_round.odb
+    global out source_db eco_round
+    file copy -force $out/$source_db $out/eco$eco_round.odb
 }
 if {$eco_round == 2 && $setup_wns >= 0 && $hold_wns >= 0 && $electrical == 0 && $unbuffered == 0} {
-    puts "eco round 2: nothing to repair, $source kept"
+    puts "eco round 2: nothing to repair, $source_db kept"
     keep_source
     exit
 }
@@ -470,7 +470,7 @@ if {[llength $trim_rows]} {
     puts "schedule trim and gate balance: $trimmed changes"
 }
 if {$eco_round == 3 && $trimmed == 0 && $shift_changes == 0} {
-    puts "eco round 3: no offset to trim, $source kept"
+    puts "eco round 3: no offset to trim, $source_db kept"
     keep_source
     exit
 }
