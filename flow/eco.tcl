@@ -512,8 +512,8 @@ set held_nets [get_nets [lmap bterm $ports {[$bterm getNet] getName}]]
 set held_cells [get_cells -of_objects [get_pins -of_objects $held_nets]]
 # The net into each output port's buffer is held too. A repair that splits such a net's
 # loads must put a buffer before the held port buffer, which it cannot do, and the session
-# stops (RSZ-3006 on port_net14697, a net from an input port's buffer that also fed an
-# output port's buffer, trial top-16-virtual).
+# stops (RSZ-3006 on port_net14697 before port_buffer14699, trial top-16-virtual; the ECO
+# names the net into an output port's new buffer port_net).
 foreach bterm $ports {
     if {[$bterm getIoType] ne "OUTPUT"} continue
     foreach iterm [[$bterm getNet] getITerms] {
