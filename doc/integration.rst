@@ -10,16 +10,16 @@ top's timing and layout are built from them and a flat check of the chip needs t
 Status
 ------
 
-The layouts come from the clean-checkout ``make signoff`` of commits ``5159914`` and
-``4eed9e3``: the cluster is run bc-12, and the top is run top-15 on bc-12's views. The cluster
+The layouts come from the ``make signoff`` of commit ``18f055a`` (README, Targets and
+results): the cluster is run bc-14, and the top is run top-17 on bc-14's views. The cluster
 is signed off (SIGNOFF PASS). The top meets setup and hold in every mode and corner and passes
 every check but sign-off's crossings check on the reset into the clusters, which the check
-cannot follow (SIGNOFF OPEN). Flat timing through the hierarchy passes. Of the own checks, the
-cluster's skew schedule misses at slow by up to 9 ps at 43 accumulator-bank clock pins. The
+cannot follow (SIGNOFF OPEN). Flat timing through the hierarchy and the skew schedule pass at
+both levels. Of the own checks, the top's band utilisation misses, at 56.3% against 56.0%. The
 open items are listed at the end.
 
-The views were written again from bc-12 and top-15 with ``make views`` and read back with
-``make views-readback``. Unless a figure below names run bc-12 or top-15, it is one of the
+The views were written again from bc-14 and top-17 with ``make views`` and read back with
+``make views-readback``. Unless a figure below names run bc-14 or top-17, it is one of the
 earlier runs it names, whose layouts the earlier views came from; those figures were not
 measured again.
 
@@ -65,7 +65,7 @@ kit's revision.
 
 ``make views`` also writes the skew schedule and the hold-buffer report into ``build/views/``
 from the own timing checks, which read sign-off's parasitics, so it follows ``make signoff``.
-The copies of runs bc-12 and top-15 are *Pennywort-CPT skew schedule* and *Pennywort-CPT hold
+The copies of runs bc-14 and top-17 are *Pennywort-CPT skew schedule* and *Pennywort-CPT hold
 buffers*. ``make views-readback`` reads each view once: the LEFs into OpenROAD, the top's GDS
 with the cluster's in KLayout, and the top timed in OpenSTA with the cluster's models against
 flat timing of the same layout at every cluster pin (*Read-back of the hand-off views*).
@@ -238,25 +238,25 @@ placement. The script fails on a database without a clock tree
      - mean latency at fast (ns)
    * - ``cpt_top``
      - ``clk_core``
-     - 4.135 (run top-15)
-     - 1.795 (run top-15)
+     - 4.081 (run top-17)
+     - 1.773 (run top-17)
    * - ``cpt_top``
      - ``clk_adc``
-     - 1.502 (run top-15)
-     - 0.642 (run top-15)
+     - 1.507 (run top-17)
+     - 0.648 (run top-17)
    * - ``cpt_top``
      - ``clk_host``
-     - 1.494 (run top-15)
-     - 0.663 (run top-15)
+     - 1.605 (run top-17)
+     - 0.708 (run top-17)
    * - ``beam_cluster``
      - ``clk_core``
-     - 2.176 (run bc-12)
-     - 0.921 (run bc-12)
+     - 2.176 (run bc-14)
+     - 0.922 (run bc-14)
 
 The top's tree balances its own registers to the clusters' registers, so the top's mean
 ``clk_core`` latency also stands for the cluster registers behind it. From the top's
-``clk_core`` port to the cluster registers, the insertion delay is 4.225 ns on average and
-4.745 ns at most at slow, and 1.830 ns and 2.026 ns at fast (own check, run top-15, sign-off's
+``clk_core`` port to the cluster registers, the insertion delay is 4.168 ns on average and
+4.699 ns at most at slow, and 1.807 ns and 2.012 ns at fast (own check, run top-17, sign-off's
 parasitics), against 5.1 ns. The chip's clock tree balances against these figures. The limits and the 4.3 ns
 working target at slow are in *Pennywort-CPT plan*, Insertion delay and skew.
 
@@ -553,6 +553,10 @@ connected. Its limit is a cumulative ratio of 200 (Ant.b), and a ratio up to 220
      - two in the cluster's cell
      - 203.1 and 206.2
      - both may stand; no net of the top's own (*Strict antenna deck on top-9 and bc-7*, Run top-15)
+   * - top-17 (top with bc-14's clusters)
+     - two in the cluster's cell, one of the top's own (``scan_in[16]``'s port buffer to a hold cell)
+     - 203.1 and 201.1; 203.3
+     - all may stand (*Strict antenna deck on top-9 and bc-7*, Runs bc-14 and top-17)
 
 The same holds one level up, since the chip's tools see no gate area behind a ``cpt_top`` input
 pin. We recommend that the chip put a diode beside each ``cpt_top`` input pin that it drives over
@@ -566,22 +570,22 @@ Open items
 The cluster is signed off; the top is not. The items below are listed in ``signoff/pending``
 with their figures, and the README gives the targets table.
 
-* The cluster's skew schedule misses at slow: 43 of its 1,448 accumulator-bank clock pins lie
-  more than 0.1 ns from their +0.50 ns intent, the worst at +0.609 ns, in banks 1 and 2 of lane
-  1 (run bc-12, *Pennywort-CPT skew schedule*). Fast passes. Hold and setup into and out of
-  those banks are met, flat and in the cluster alone; the miss is against the schedule's
-  tolerance, which the chip does not see at the cluster pins.
+* The top's band is at 56.3% utilisation against 56.0% (run top-17): its cells grew with the
+  shift hold repair's larger margin and the buffers of far clock leaves. A band sized for this
+  growth widens the top and changes the cluster's width, so both levels are built again
+  (*Runs bc-14 and top-17*).
 * Sign-off cannot follow ``rst_core_n`` into the clusters; ``make check-reset-entry`` stands in
   and passes.
-* The top's placement is sensitive to the clusters' views. Rebuilt on a cluster whose views
+* The top's placement was sensitive to the clusters' views: rebuilt on a cluster whose views
   differed by picoseconds (run top-16), it missed setup by 3.07 ns at global route on the
-  interpolator's epoch subtraction, a carry chain of about 45 gates that its global placement
-  scattered. The delivered top (top-15) is not affected. But a cluster changed for the chip
-  means a new top, which may not close until this is fixed (*Runs bc-13 and top-16*).
-* ``clk_core`` skew passes at both levels and both corners (runs bc-12 and top-15): it spreads
-  0.408 ns in the cluster and 0.472 ns at the top at slow, against 0.6 ns.
-* The cluster's timing model of run bc-12 reads up to 0.389 ns of setup slack and 0.109 ns of
-  hold slack more than the flat layout at the cluster pins at slow (0.243 and 0.051 ns at
+  interpolator's epoch subtraction. The top's global placement now keeps its timing repair
+  virtual, and met at placement on both sets of views (runs top-16-virtual and top-17). A
+  cluster changed for the chip still means a new top (*Runs bc-13 and top-16*, *Runs bc-14 and
+  top-17*).
+* ``clk_core`` skew passes at both levels and both corners (runs bc-14 and top-17): it spreads
+  0.414 ns in the cluster and 0.568 ns at the top at slow, against 0.6 ns.
+* The cluster's timing model of run bc-14 reads up to 0.409 ns of setup slack and 0.116 ns of
+  hold slack more than the flat layout at the cluster pins at slow (0.284 and 0.063 ns at
   fast), and cannot carry the latency-free bounds (*Read-back of the hand-off views*). The chip
   should be timed flat through the clusters. The LEF and GDS read-backs pass.
 * The top's TopMetal2 supply straps stop 10 um inside the west and east edges, and its abstract

@@ -209,3 +209,33 @@ top-14) is gone: the top's antenna repair at global routing now saw the cluster 
 violations and put in 36 diodes, and its repair after detailed routing 12 more. The cluster's own
 GDS was not run through the deck on its own; its cell is in the top's GDS, where the two nets
 above are its only markers. The ``antenna_strict`` row has left ``signoff/pending``.
+
+Runs bc-14 and top-17
+---------------------
+
+The same deck ran on bc-14's own GDS (one thread, 9 minutes) and on top-17's GDS (one thread,
+19 minutes). The cluster's GDS and the cluster's cell in the top's GDS gave the same two nets,
+each repeated on Metal4, Metal5, TopMetal1 and TopMetal2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gates (um)
+     - cell
+     - total
+     - verdict
+   * - 119.39 and 120.99, 196.97
+     - ``beam_cluster``
+     - 203.1 (Metal4 185.6)
+     - may stand
+   * - 875.01 and 876.61, 495.21
+     - ``beam_cluster``
+     - 201.1
+     - may stand
+   * - 816.62, 2,272.37 and 2,274.34
+     - ``cpt_top``
+     - 203.3
+     - may stand
+
+The top's own net is ``u_adc_fifo/port_net14917``, from the port buffer of ``scan_in[16]`` to the
+hold cell ``u_adc_fifo/hold14951``, which the ECO's hold repair added after that buffer, reported on Metal2 to TopMetal2. No net is over 220.

@@ -1,6 +1,30 @@
 Sign-off runs and releases
 ==========================
 
+The make signoff of runs bc-14 and top-17
+-----------------------------------------
+
+In the build folder of bc-12, top-15 and bc-13, ``make -j2 signoff SIGNOFF_FLAGS=--record``
+ran at eight threads:
+
+* At ``5f305d6`` (2026-12-26, 12:59 UTC) it began the cluster's ECO, with the third round back
+  in the flow. It was stopped in round 2, when a trial in a copy found that a round with nothing
+  to change would stop on a wrong file name.
+* At ``6435c88`` (13:53) it began again and built the cluster's ECO (run bc-14).
+* At ``18f055a`` (15:14), with the cluster's ECO stamp written, it was stopped and begun again,
+  since ``18f055a`` changes the top's shift hold repair, which had not run. It built the
+  cluster's views and GDS, signed the cluster off (SIGNOFF PASS, 28 passed) while it built the
+  top from its floorplan (run top-17), signed the top (SIGNOFF OPEN, 28 passed, crossings open
+  on its ``tool:`` row) and ran every own check with its failing case. It ended at 16:29 with
+  ``own check own-checks-geometry failed``, on the top's band utilisation (56.3% against
+  56.0%); every other own check and failing case passed.
+
+``runs/signoff.csv`` is that run's ``--record``. On the same build, ``signoff run
+signoff/beam_cluster.toml --release -j 4 --out build/release_bc14`` gave SIGNOFF PASS (29
+passed), and ``signoff run signoff/cpt_top.toml --release -j 3 --out build/release_top17`` gave
+SIGNOFF FAIL (29 passed; failed: crossings, its ``tool:`` row, which the release bars do not
+admit). No release was cut (``runs/cpt_top_top17.rst``).
+
 The make signoff of runs bc-13 and top-16
 -----------------------------------------
 

@@ -105,3 +105,13 @@ top-16-virtual,cpt_top,place,0.031,0,-0.552,not run,not run,275448,trial: global
 top-16-prefix-virtual,cpt_top,place,0.073,0,-0.539,not run,not run,280294,trial: prefix-adder netlist with -keep_resize_below_overflow 0 (beam_cluster_bc13.rst)
 bc-13-virtual,beam_cluster,place,-1.240,-96.521,-0.536,not run,not run,822602,trial: the cluster with -keep_resize_below_overflow 0; bc-12's place stage read +0.060 (beam_cluster_bc13.rst)
 top-16-virtual,cpt_top,eco,0.163,0,0.009,0,0,315250,trial to GDS in a copy: sign-off slack passes; clocks fail on clock slew 183 ps at typ; routing and DRC fail on minimum area from the third round's exit; ECO round 1 first stopped on RSZ-3006 (beam_cluster_bc13.rst)
+top-17-trial-a,cpt_top,eco,0.103,,-0.011,0,0,316160,trial in a copy on top-16-virtual's placement with bc-13's views: far clock leaves buffered (clocks pass); sign-off slack fails on shift hold at fast (15 host input endpoints); round 3 kept eco2.odb (cpt_top_top17.rst)
+top-17-trial-b,cpt_top,eco,0.065,0,0.037,0,0,,trial a with the 0.1 ns shift hold margin: sign-off slack clocks electrical and routing pass (cpt_top_top17.rst)
+bc-14,beam_cluster,eco,0.200,0,0.009,0,0,941220,sign-off whole run: SIGNOFF PASS (28 passed); ECO rounds 1 to 3 with the output-port nets held; flow extraction at the starts of rounds 1 to 3: -0.229 +0.174 +0.141 ns; of the final database +0.200 ns and hold +0.013 ns (cpt_top_top17.rst)
+top-17,cpt_top,global_place,-63.954,-62396.992,-0.548,not run,not run,248916,flow estimate with virtual repair: the placer's buffers are taken out again (cpt_top_top17.rst)
+top-17,cpt_top,place,0.031,0,-0.552,not run,not run,275395,flow estimate
+top-17,cpt_top,cts,-1.025,-43.108,-0.331,not run,not run,289665,flow estimate; 36 registers fed apart from their leaf
+top-17,cpt_top,repair,0.086,0,0.019,not run,not run,308785,flow estimate; shift hold then +0.094 ns with the 0.1 ns margin
+top-17,cpt_top,groute,-0.311,-0.727,0.078,0,not run,316264,flow estimate; the shift hold repair's delay cell on u_sample_seq/epoch_pulse
+top-17,cpt_top,route,-0.108,,0.022,0,0,,flow extraction at the start of ECO round 1; 50 electrical violations
+top-17,cpt_top,eco,0.094,0,0.011,0,0,318433,sign-off whole run: SIGNOFF OPEN (28 passed; crossings open on the tool row); flow extraction at the starts of rounds 2 and 3: -0.062 and +0.094 ns; round 3 found nothing to trim and kept eco2.odb (cpt_top_top17.rst)

@@ -260,3 +260,32 @@ the latency-free bounds of the sample bus, which it cannot carry. The section ab
 0.221 ns for bc-11's views, the low end of that run's summary range (-0.221 ns, a
 pessimistic path); its per-check lines were not kept, so the two runs are not compared here.
 The chip should be timed flat through the clusters.
+
+Views of bc-14 and top-17
+-------------------------
+
+``make views`` wrote the views from runs bc-14 and top-17 in the build of their ``make
+signoff``, and ``make -k -o views views-readback`` read them back on 2026-12-26. The check's
+lines, by check and kind:
+
+.. code-block:: text
+
+   func, slow_1p08V_125C
+   setup bound      68 paths, hier-flat +1.812 to +2.072 ns, 68 over +0.050 ns
+   setup clocked   428 paths, hier-flat +0.003 to +0.409 ns, 378 over +0.050 ns
+   hold clocked    428 paths, hier-flat -0.283 to +0.116 ns, 78 over +0.050 ns
+   func, fast_1p32V_m40C
+   setup bound      68 paths, hier-flat +0.782 to +0.911 ns, 68 over +0.050 ns
+   setup clocked   428 paths, hier-flat -0.004 to +0.284 ns, 335 over +0.050 ns
+   hold clocked    428 paths, hier-flat -0.194 to +0.063 ns, 12 over +0.050 ns
+   shift, slow_1p08V_125C: setup bound 4 paths +5.241 to +5.342 ns (rst_n of each cluster);
+     setup clocked 379 over, hold clocked 77 over
+   shift, fast_1p32V_m40C: setup bound 4 paths +2.142 to +2.164 ns; setup clocked 334 over,
+     hold clocked 12 over
+   VIEWS LEF PASS: 7 LEFs read, abstracts of beam_cluster and cpt_top
+   VIEWS GDS PASS: build/cpt_top/views/cpt_top.gds, every cell defined and filled, beam_cluster as in build/beam_cluster/views/beam_cluster.gds
+
+The picture is that of bc-12 and top-15: the model is optimistic by up to 0.409 ns on clocked
+setup paths at slow (378 of 428 paths over the 0.05 ns margin) and up to 0.116 ns on hold paths
+(78 over), and by 0.8 to 2.1 ns on the latency-free bounds of the sample bus. The chip should be
+timed flat through the clusters. The failing case (``unchecked_pin``) failed as it must.

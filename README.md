@@ -15,68 +15,68 @@ The cluster is **signed off**: `signoff run` gives SIGNOFF PASS for `beam_cluste
 modes at every corner. The top is **not signed off**: it gives SIGNOFF OPEN, with every check
 passed but one `tool:` row, sign-off's crossings check, which cannot follow the core reset into
 the hardened clusters (the project's own `make check-reset-entry` stands in, and passes). Of the
-project's own checks, one misses: the skew schedule at slow, where 43 of the cluster's 1,448
-accumulator-bank clock pins lie up to 9 ps beyond the 100 ps allowed round their +0.50 ns
-intent; a fix for it was built and taken out again, because the top built on it missed setup
-(see Open items). Flat timing through the hierarchy now passes, and the kit's stricter antenna deck finds
-no net over the ratio that may stand. Every open item is listed with its figure and cause in
-`signoff/pending`. The RTL is frozen at commit `d7930f6`; since then every clock gate is held
-open in reset (commit `38f8dcf`), and equivalence passes on both levels.
+project's own checks, one misses: the utilisation of the top's band, 56.3% against 56.0%, since
+the top's shift-mode hold repair and its clock leaves now add cells (see Open items). The skew
+schedule now passes at both levels and corners, as do flat timing through the hierarchy and the
+other own checks, and the kit's stricter antenna deck finds no net of the cluster over the ratio
+that may stand. Every open item is listed with its figure and cause in `signoff/pending`. The
+RTL is frozen at commit `d7930f6`; since then every clock gate is held open in reset (commit
+`38f8dcf`), and equivalence passes on both levels.
 
 ## Targets and results
 
-The figures come from one `make -j2 signoff SIGNOFF_FLAGS=--record` from a clean checkout
-(`build/` empty, eight threads), begun at commit `5159914` on 2026-12-26: run bc-12 for the
-cluster and run top-15 for the top, built on bc-12's views. It was stopped once, in the
-cluster's second ECO round, and began again at commit `4eed9e3`, which changes only the ECO's
-repair (the first try is in `runs/beam_cluster_bc12.rst`); every stage before the ECO was kept
-by its content key. Between the two, commit `f1970da` changed a comment in the top's diode step,
-before the top's stages ran. Sign-off uses extracted parasitics, 5% derate, 220 ps setup
-uncertainty and, from this run on, the kit's own cell Liberty (`libs.ref`, revision 0.1.4), which
-the flow, the views and the own checks read too: by default sign-off read the earlier copy in
-OpenROAD-flow-scripts' platform (revision 0.1.3), and on run bc-11 the two put the cluster's
-worst setup path 0.238 ns apart (`runs/beam_cluster_bc12.rst`). The own checks ran on the same
-layouts with sign-off's parasitics.
+The figures come from one `make -j2 signoff SIGNOFF_FLAGS=--record` on 2026-12-26 at eight
+threads: run bc-14 for the cluster and run top-17 for the top, built on bc-14's views. It ran in
+the build folder of the clean-checkout run of bc-12 and top-15 (begun at `5159914` from an
+empty `build/`), so every cluster stage through detailed routing was kept by its content key.
+It began at commit `6435c88` (13:53 UTC) with the cluster's ECO and began again at `18f055a`
+(15:14) once that stage had ended; `18f055a` changes only the top's shift hold repair, which had
+not run. It built the rest of the cluster and the whole top from its floorplan, and ended with
+`own check own-checks-geometry failed`, on the top's utilisation alone
+(`runs/cpt_top_top17.rst`). Commit `a0500c6`, after the run, changes only a comment in the ECO
+script, so a make at the head would build the cluster's ECO and everything after it again; that
+was not run. Sign-off uses extracted parasitics, 5% derate, 220 ps setup uncertainty and the
+kit's own cell Liberty (`libs.ref`, revision 0.1.4), which the flow, the views and the own checks
+read too. The own checks ran on the same layouts with sign-off's parasitics.
 
-| target | limit | beam_cluster (bc-12) | cpt_top (top-15) | source |
+| target | limit | beam_cluster (bc-14) | cpt_top (top-17) | source |
 |---|---|---|---|---|
 | sign-off | SIGNOFF PASS | **PASS** (28 passed) | OPEN (28 passed; open: crossings, a `tool:` row) | signoff |
-| setup, all modes and corners | no violation | met (+0.147 ns at slow, func) | met (+0.233 ns at slow, func) | signoff slack |
-| hold, all modes and corners | no violation | met (+0.010 ns at fast, func and shift) | met (+0.021 ns at fast, shift; +0.033 ns func) | signoff slack |
-| flat timing through the hierarchy | no violation | | met: func setup +0.150 ns at slow, hold +0.019 ns at fast; shift setup +4.714 ns, hold +0.019 ns | own check |
+| setup, all modes and corners | no violation | met (+0.200 ns at slow, func) | met (+0.094 ns at slow, func) | signoff slack |
+| hold, all modes and corners | no violation | met (+0.009 ns at fast, func and shift) | met (+0.011 ns at fast, shift; +0.075 ns func) | signoff slack |
+| flat timing through the hierarchy | no violation | | met: func setup +0.094 ns at slow, hold +0.018 ns at fast; shift setup +4.136 ns, hold +0.019 ns | own check |
 | slew, capacitance, fanout | Liberty and kit limits | met; every port buffered | met; every port buffered | signoff electrical |
-| clk_core insertion delay | 2.7 ns in a partition, 5.1 ns through the hierarchy | 2.689 ns at slow (mean 2.176) | 4.745 ns at slow through the hierarchy (mean 4.225, working target 4.3) | own check |
-| skew apart from scheduled offsets | 0.6 ns per domain | clk_core 0.408 ns at slow, 0.207 ns at fast | clk_core 0.472 ns at slow, 0.245 at fast; clk_adc 0.039, clk_host 0.073 ns | own check |
-| scheduled offsets | each pin within 100 ps of intent, at most 1.0 ns | **misses at slow**: accumulator banks +0.511 ns mean against +0.50, 43 of 1,448 pins beyond +0.60 (worst +0.609, lane 1, banks 1 and 2); SRAMs -0.827 and -0.800 ns against -0.80; fast passes | pass at both corners: tables -0.867 and -0.779 ns, FIFO write clock -0.865 ns against -0.80, FIFO `B_CLK` +0.005 ns against 0 | own check, `doc/skew_schedule.rst` |
+| clk_core insertion delay | 2.7 ns in a partition, 5.1 ns through the hierarchy | 2.672 ns at slow (mean 2.176) | 4.699 ns at slow through the hierarchy (mean 4.168, working target 4.3) | own check |
+| skew apart from scheduled offsets | 0.6 ns per domain | clk_core 0.414 ns at slow, 0.210 ns at fast | clk_core 0.568 ns at slow, 0.290 at fast; clk_adc 0.026, clk_host 0.218 ns | own check |
+| scheduled offsets | each pin within 100 ps of intent, at most 1.0 ns | pass at both corners: accumulator banks +0.492 ns mean (spread 0.177) against +0.50; SRAMs -0.827 and -0.802 ns against -0.80 | pass at both corners: tables -0.879 and -0.858 ns, FIFO write clock -0.786 ns against -0.80, FIFO `B_CLK` +0.006 ns against 0 | own check, `doc/skew_schedule.rst` |
 | port skew | 1.2 ns | pass | pass (clk_scan in shift included) | signoff clocks |
-| hold buffers | under 8% of cell area | 1.66% | 0.80% | own check, `doc/hold_buffers.rst` |
-| utilisation | 56% | 55.8% | 55.6% of the band | own check |
+| hold buffers | under 8% of cell area | 1.66% | 2.00% | own check, `doc/hold_buffers.rst` |
+| utilisation | 56% | 55.8% | **misses: 56.3% of the band** | own check |
 | plain channels between clusters | 20 um or less | | 20.0 um | own check |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no TopMetal2 | pass | own check |
-| static IR drop | 1.5% | 0.032% | 0.377% | signoff ir |
-| grid current density | technology LEF DC limits | worst Metal1 rail 16% of its limit | worst Metal1 rail 14% of its limit | own check |
+| static IR drop | 1.5% | 0.032% | 0.389% | signoff ir |
+| grid current density | technology LEF DC limits | worst Metal1 rail 16% of its limit | worst Metal1 rail 21% of its limit | own check |
 | DRC, LVS, antennas, routing | clean | clean | clean; the cluster's abstract now carries antenna areas, and sign-off no longer notes the cluster inputs as not judged | signoff |
-| stricter antenna deck | ratio 220 may stand | two nets in the cluster's cell, 203.1 and 206.2 (in the top's GDS) | no net of the top's own | `runs/antenna_strict.rst` |
+| stricter antenna deck | ratio 220 may stand | two nets in the cluster, 203.1 and 201.1 | one net of its own, 203.3; the cluster's two in its cell | `runs/antenna_strict.rst` |
 | gate-level simulation | bench passes | pass | pass | signoff gatesim |
 | crossings | every crossing listed and synchronised | pass | pass, except the reset into the cluster pins, which sign-off cannot follow (own check `check-reset-entry` passes) | signoff crossings |
 | scan shift through every chain | no mismatch | 4 chains pass | 20 chains pass | own check |
 | four-state reset run, clock gates open in reset | no unknown control output | | pass | own check |
-| power (workload) | recorded | 48.9 mW | 210.7 mW with the four clusters | signoff power |
+| power (workload) | recorded | 48.9 mW | 211.3 mW with the four clusters | signoff power |
 | throughput (`bench_cycles_per_sample`) | 4.0 cycles or less | 4.00 | 4.00 | signoff bench |
 | mutants, coverage | as locked | pass | pass | signoff |
-| cells | estimated 17,000 a cluster and 12,000 of the top's own, 80,000 placed; at most 51,000 and 36,000 | 39,495 logic cells, 53,470 placed | 13,920 logic cells of its own, 19,941 placed; 171,900 logic with the four clusters | signoff size |
+| cells | estimated 17,000 a cluster and 12,000 of the top's own, 80,000 placed; at most 51,000 and 36,000 | 39,495 logic cells, 53,471 placed | 13,920 logic cells of its own, 20,389 placed; 171,900 logic with the four clusters | signoff size |
 | die | at most 947.52 x 2,131.92 um and 3,870.24 x 2,430.54 um (frozen outline) | 938.40 x 2,105.46 um | 3,833.76 x 2,407.86 um | signoff goals |
 
 The cells are well above the specification's estimates; *Pennywort-CPT plan*, Correlator lanes
 and Measured at first synthesis, give the figures and the difference.
 
-## Release bars of bc-11 and top-14
+## Release bars of bc-14 and top-17
 
-The release bars were not run on bc-12 and top-15. On bc-13, the withdrawn cluster build, they
-gave SIGNOFF PASS for `beam_cluster` (29 passed). `signoff run --release` on the build of
-bc-11 and top-14 gave SIGNOFF PASS for `beam_cluster` (30 passed) and
-SIGNOFF FAIL for `cpt_top` (30 passed; failed: crossings, the `tool:` row, which the release bars
-do not admit). No new release was cut; release 1.0 below stands (`runs/release.rst`).
+`signoff run --release`, each level in an output folder of its own, on the build of bc-14 and
+top-17 gave SIGNOFF PASS for `beam_cluster` (29 passed) and SIGNOFF FAIL for `cpt_top` (29
+passed; failed: crossings, the `tool:` row, which the release bars do not admit). No new
+release was cut; release 1.0 below stands (`runs/release.rst`).
 
 ## Release 1.0
 
@@ -96,7 +96,7 @@ timing the top with the cluster's model fails against flat timing (`runs/views_r
 
 | folder | contents |
 |---|---|
-| `doc/` | *Pennywort-CPT plan*, *Pennywort-CPT interface* (the specification), *Pennywort-CPT design review*, *Pennywort-CPT integration notes*, and the generated *Pennywort-CPT skew schedule* and *Pennywort-CPT hold buffers* of runs bc-12 and top-15 |
+| `doc/` | *Pennywort-CPT plan*, *Pennywort-CPT interface* (the specification), *Pennywort-CPT design review*, *Pennywort-CPT integration notes*, and the generated *Pennywort-CPT skew schedule* and *Pennywort-CPT hold buffers* of runs bc-14 and top-17 |
 | `rtl/` | SystemVerilog, one module per file; SRAMs, clock gates and clock muxes behind wrappers |
 | `model/` | bit-exact Python reference model (`python3 -m model.cpt_model --selftest`) |
 | `tb/`, `tests/cases/` | self-checking top-level bench and its model-generated cases (`python3 tests/cases/gen_cases.py`) |
@@ -124,47 +124,35 @@ layer map are read, not copied).
 
 ## Open items
 
-The skew schedule and the crossings row fail a check, and are in `signoff/pending` with their
-figures. The other items are weaknesses that trials and read-backs found.
+The top's utilisation and the crossings row fail a check, and are in `signoff/pending` with
+their figures. The other items are weaknesses that trials and read-backs found.
 
-- The skew schedule misses at slow in the cluster: 43 of the 1,448 accumulator-bank clock pins
-  lie more than 0.1 ns from their +0.50 ns intent, the worst at +0.609 ns, all in banks 1 and 2
-  of lane 1 (bank means +0.583 and +0.572 ns). The ECO's last trim left those banks at +0.540
-  and +0.529 ns, at the edge of its 0.04 ns stop window, with a buffer or a larger delay cell
-  on nets that had no wires yet; routing then made them 0.04 ns later. Fast passes, as do the
-  SRAM offsets and every offset at the top. A third ECO round fixes it: it trims the routed
-  database within one cell footprint, with a 0.02 ns window. Built into the flow (run bc-13),
-  it met the schedule at both corners (banks at +0.491 ns mean, spread 0.165 ns), and the
-  cluster gave SIGNOFF PASS (setup +0.188 ns, hold +0.011 ns) and passed the release bars. It was
-  taken out again because the top built on bc-13's views missed setup (next item). Its exit for
-  a level with nothing to trim also proved faulty (`runs/beam_cluster_bc13.rst`).
-- The top's timing-driven global placement is unstable. Built on bc-13's views, which differ
-  from bc-12's by picoseconds, the top (run top-16) placed the 32 registers of the
-  interpolator's epoch subtraction over 870 um instead of 213 um. It reached -2.930 ns at
-  placement and -3.074 ns at global route, on a carry chain of about 45 gates, and was stopped.
-  The same placement with bc-12's views gives -0.264 ns and the compact order again. Two fixes
-  were tried at placement, outside the repository. A placement region for the chain reached
-  +0.036 ns, but OpenROAD's `check_placement` stops with an exception on it. Prefix adders for
-  the chain moved the miss (-1.527 ns) to another carry chain. top-15 closes, and rebuilds
-  as it is, but any change to the cluster's views can move the top by nanoseconds. In a third
-  trial the top's global placement used its timing-driven repair only to weight nets and did
-  not keep its buffers. On bc-12's and bc-13's views alike, the place stage then met
-  (+0.031 ns), as did the prefix-adder netlist (+0.073 ns). The cluster needs the kept repair
-  (-1.240 ns without it), so the setting has to be the top's alone. Built on to GDS in a copy
-  of the repository, that top met setup and hold at sign-off (+0.163 and +0.009 ns). It failed on
-  clock slew at one register (183 ps at typ against 150) and on minimum-area DRC, which the
-  withdrawn ECO round's exit caused by dropping routing metal. On the way, its ECO stopped once
-  on RSZ-3006 at a held output-port buffer, a fault that the flow has too
-  (`runs/beam_cluster_bc13.rst`).
+- The top's band is at 56.3% against 56.0% (own check `check-utilisation`, run top-17). Its
+  cells grew from 309,985 um2 at top-15 to 318,433 um2: 5,100 um2 more at the repair stage after
+  the top's global placement was changed to virtual repair, the shift hold repair's 0.1 ns
+  margin (386 delay cells against 150), and 36 buffers for far clock leaves. The band's height
+  comes from the top's synthesised area times a growth factor of 1.29 at the floorplan, and the
+  cluster's width from the same band area, so sizing the band for this growth rebuilds both
+  levels (`runs/cpt_top_top17.rst`).
+- The top's shift hold repair runs before routing with a 0.1 ns margin and without the
+  functional constraints. It put a 0.27 ns delay cell on `u_sample_seq/epoch_pulse` ahead of
+  the epoch carry chain, and functional setup read -0.311 ns at global route; after the ECO's
+  setup repair sign-off reads +0.094 ns. With a 0.03 ns margin, sign-off read shift
+  hold -0.011 ns at fast on 15 host input paths (trial top-17-trial-a). The ECO repairs hold in
+  the functional mode only. Shift hold at sign-off is +0.011 ns.
+- The top's timing-driven global placement was unstable with kept repair: cluster views that
+  differed by picoseconds moved the epoch carry chain by 3 ns (run top-16). The top now keeps
+  the repair virtual and met +0.031 ns at placement on both sets of views; the cluster keeps the
+  kept repair, which it needs (`runs/beam_cluster_bc13.rst`).
 - Sign-off's crossings check cannot follow `rst_core_n` into the hardened clusters (a `tool:`
   row, tried again with `signoff` 1.6d on 2026-12-25 and 2026-12-26 and still so). The project's own
   `make check-reset-entry` stands in: it walks from each cluster's `rst_n` back to the port
   through buffers only and requires the cluster's own reset crossing to pass. So the top gives
   SIGNOFF OPEN, not PASS, and is not released.
-- Reading the views back (`make views-readback`) fails on timing: on bc-12's and top-15's
+- Reading the views back (`make views-readback`) fails on timing: on bc-14's and top-17's
   views, the cluster's timing model is more optimistic than the flat layout at the cluster pins
-  on clocked paths by up to 0.389 ns for setup and 0.109 ns for hold at slow (0.243 and
-  0.051 ns at fast), and it cannot carry the latency-free bounds of the sample bus or the
+  on clocked paths by up to 0.409 ns for setup and 0.116 ns for hold at slow (0.284 and
+  0.063 ns at fast), and it cannot carry the latency-free bounds of the sample bus or the
   shift-mode reset path (`runs/views_readback.rst`). Integration should time the chip flat
   through the clusters. The LEF and GDS read-backs pass.
 - The top's abstract obstructs TopMetal2 over the whole macro, and its supply straps on that
