@@ -260,6 +260,11 @@ top's synthesised area times a growth factor of 1.29, and the cluster's width is
 same band area, so a band sized for this growth rebuilds both levels (about four hours). That
 did not fit in this session; the miss is in ``signoff/pending``.
 
-A trial of a narrower margin was started on top-16-virtual's placement (0.03 ns on every
-endpoint and 0.07 ns more on the data ports only, through an earlier minimum input delay in
-the shift repair's session). Its result is below if it finished.
+A trial of a narrower margin ran on top-16-virtual's placement in the copy (top-17-trial-c,
+six threads): 0.03 ns on every endpoint, and 0.07 ns more on the data ports only, through a
+minimum input delay of -0.07 ns in the shift repair's session alone. Global route read
++0.063 ns and hold +0.031 ns, with 312,645 um2 of cells; the ECO's rounds started at +0.029,
++0.049 and +0.052 ns (flow extraction), and round 3 trimmed one tap. Sign-off
+(``--only slack,clocks,electrical,routing``) passed all four: setup +0.091 ns, hold +0.032 ns.
+The band still read 56.2% (316,644 um2 of cells), so the narrower margin alone does not bring
+the top under 56.0%. It is not in the flow.

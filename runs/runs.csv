@@ -115,3 +115,4 @@ top-17,cpt_top,repair,0.086,0,0.019,not run,not run,308785,flow estimate; shift 
 top-17,cpt_top,groute,-0.311,-0.727,0.078,0,not run,316264,flow estimate; the shift hold repair's delay cell on u_sample_seq/epoch_pulse
 top-17,cpt_top,route,-0.108,,0.022,0,0,,flow extraction at the start of ECO round 1; 50 electrical violations
 top-17,cpt_top,eco,0.094,0,0.011,0,0,318433,sign-off whole run: SIGNOFF OPEN (28 passed; crossings open on the tool row); flow extraction at the starts of rounds 2 and 3: -0.062 and +0.094 ns; round 3 found nothing to trim and kept eco2.odb (cpt_top_top17.rst)
+top-17-trial-c,cpt_top,eco,0.091,0,0.032,0,,316644,trial in a copy: shift hold margin 0.03 ns with 0.07 ns more on the data ports; sign-off slack clocks electrical and routing pass; band utilisation 56.2% still over 56.0% (cpt_top_top17.rst)

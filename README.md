@@ -128,12 +128,14 @@ The top's utilisation and the crossings row fail a check, and are in `signoff/pe
 their figures. The other items are weaknesses that trials and read-backs found.
 
 - The top's band is at 56.3% against 56.0% (own check `check-utilisation`, run top-17). Its
-  cells grew from 309,985 um2 at top-15 to 318,433 um2: 5,100 um2 more at the repair stage after
-  the top's global placement was changed to virtual repair, the shift hold repair's 0.1 ns
-  margin (386 delay cells against 150), and 36 buffers for far clock leaves. The band's height
+  cells grew from 309,985 um2 at top-15 to 318,433 um2: 5,100 um2 more already at the repair
+  stage, which follows the placement with virtual repair and the 36 buffers for far clock
+  leaves, and then the shift hold repair's 0.1 ns margin (386 delay cells against 150). The
+  split of the first 5,100 um2 between those causes was not measured. The band's height
   comes from the top's synthesised area times a growth factor of 1.29 at the floorplan, and the
   cluster's width from the same band area, so sizing the band for this growth rebuilds both
-  levels (`runs/cpt_top_top17.rst`).
+  levels. A trial with a narrower shift hold margin, only the data ports kept at 0.1 ns, met
+  timing at sign-off but still read 56.2% (`runs/cpt_top_top17.rst`).
 - The top's shift hold repair runs before routing with a 0.1 ns margin and without the
   functional constraints. It put a 0.27 ns delay cell on `u_sample_seq/epoch_pulse` ahead of
   the epoch carry chain, and functional setup read -0.311 ns at global route; after the ECO's
