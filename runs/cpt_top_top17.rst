@@ -75,9 +75,9 @@ at 1.475 ns at fast, into a host FIFO register whose clock arrives at 1.717 ns, 
 0.185 ns of logic. The shift repair before routing had left it at +0.028 ns on placement
 estimates; routed, it read -0.011 ns. The buffered far leaves made ``clk_host``'s registers
 spread more at the tree stage (0.073 to 0.191 ns at slow on placement estimates). In trial b
-the larger margin put a 0.27 ns delay cell (``u_dyn_interp/hold14867``) on
-``u_sample_seq/epoch_pulse``, ahead of both its scan hop to ``capture1[47]`` and the epoch
-carry chain, which made the functional setup -0.311 ns at global route. The ECO's setup repair
+the larger margin put a delay cell of 0.27 ns at fast and 0.70 ns at slow
+(``u_dyn_interp/hold14867``) on ``u_sample_seq/epoch_pulse``, ahead of both its scan hop to
+``capture1[47]`` and the epoch carry chain, which made the functional setup -0.311 ns at global route. The ECO's setup repair
 brought it back to +0.026 ns after round 1.
 
 The make signoff

@@ -137,9 +137,9 @@ their figures. The other items are weaknesses that trials and read-backs found.
   levels. A trial with a narrower shift hold margin, only the data ports kept at 0.1 ns, met
   timing at sign-off but still read 56.2% (`runs/cpt_top_top17.rst`).
 - The top's shift hold repair runs before routing with a 0.1 ns margin and without the
-  functional constraints. It put a 0.27 ns delay cell on `u_sample_seq/epoch_pulse` ahead of
-  the epoch carry chain, and functional setup read -0.311 ns at global route; after the ECO's
-  setup repair sign-off reads +0.094 ns. With a 0.03 ns margin, sign-off read shift
+  functional constraints. It put a delay cell (0.27 ns at fast, 0.70 ns at slow) on
+  `u_sample_seq/epoch_pulse` ahead of the epoch carry chain, and functional setup read
+  -0.311 ns at global route; after the ECO's setup repair sign-off reads +0.094 ns. With a 0.03 ns margin, sign-off read shift
   hold -0.011 ns at fast on 15 host input paths (trial top-17-trial-a). The ECO repairs hold in
   the functional mode only. Shift hold at sign-off is +0.011 ns.
 - The top's timing-driven global placement was unstable with kept repair: cluster views that
