@@ -1,5 +1,5 @@
 Runs bc-14 and top-17: the third ECO round again, and the top on virtual placement repair
-========================================================================================
+=========================================================================================
 
 Runs bc-13 and top-16 (``runs/beam_cluster_bc13.rst``) left four faults to fix before the
 third ECO round could stay in the flow: the top's unstable global placement, the round's exit
