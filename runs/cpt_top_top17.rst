@@ -258,7 +258,7 @@ margin put 386 delay cells where top-15 had 150 (6,303 against 2,449 um2). The 3
 the far clock leaves are ``sg13g2_buf_8``. The band's height is set at the floorplan from the
 top's synthesised area times a growth factor of 1.29, and the cluster's width is set from the
 same band area, so a band sized for this growth rebuilds both levels (about four hours). That
-did not fit in this session; the miss is in ``signoff/pending``.
+was not run; the miss is in ``signoff/pending``.
 
 A trial of a narrower margin ran on top-16-virtual's placement in the copy (top-17-trial-c,
 six threads): 0.03 ns on every endpoint, and 0.07 ns more on the data ports only, through a
