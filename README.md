@@ -16,10 +16,9 @@ modes at every corner. The top is **not signed off**: it gives SIGNOFF OPEN, wit
 passed but one `tool:` row, sign-off's crossings check, which cannot follow the core reset into
 the hardened clusters (the project's own `make check-reset-entry` stands in, and passes). Of the
 project's own checks, one misses: the utilisation of the top's band, 56.3% against 56.0%, since
-the top's shift-mode hold repair and its clock leaves now add cells (see Open items). The skew
-schedule now passes at both levels and corners, as do flat timing through the hierarchy and the
-other own checks, and the kit's stricter antenna deck finds no net of the cluster over the ratio
-that may stand. Every open item is listed with its figure and cause in `signoff/pending`. The
+the top's cells grew (see Open items). The skew schedule now passes at both levels and corners,
+as do flat timing through the hierarchy and the other own checks, and the kit's stricter antenna
+deck finds no net at either level over the ratio that may stand. Every open item is listed with its figure and cause in `signoff/pending`. The
 RTL is frozen at commit `d7930f6`; since then every clock gate is held open in reset (commit
 `38f8dcf`), and equivalence passes on both levels.
 
