@@ -257,8 +257,9 @@ the top already had 5,100 um2 more than top-15, and the shift hold repair with i
 margin put 386 delay cells where top-15 had 150 (6,303 against 2,449 um2). The 36 buffers of
 the far clock leaves are ``sg13g2_buf_8``. The band's height is set at the floorplan from the
 top's synthesised area times a growth factor of 1.29, and the cluster's width is set from the
-same band area, so a band sized for this growth rebuilds both levels (about four hours). That
-was not run; the miss is in ``signoff/pending``.
+same band area, so a band sized for this growth rebuilds both levels (about four hours). The
+top's floorplan read 239,009 um2 of synthesised cells, so top-17 grew by 1.33 against the 1.29
+assumed; the cluster grew by 1.23 (767,591 to 941,220 um2), as assumed. That was not run; the miss is in ``signoff/pending``.
 
 A trial of a narrower margin ran on top-16-virtual's placement in the copy (top-17-trial-c,
 six threads): 0.03 ns on every endpoint, and 0.07 ns more on the data ports only, through a
