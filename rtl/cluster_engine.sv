@@ -291,6 +291,42 @@ module cluster_engine (
         .gclk    (gclk)
     );
 
+    // VISIT REGISTERS
+    // Every configuration register that a beam's visit reads at more than one
+    // step is taken here once, in the cycle before the visit's first step, and
+    // the visit uses only this copy. A write during the walk so reaches the
+    // beams whose visit begins after it, and each visit uses one value.
+    logic [3:0]  visit_dump_shift;
+    logic [20:0] visit_gain1;
+    logic [20:0] visit_gain2;
+    logic [20:0] visit_gain3;
+    logic [20:0] visit_gainf;
+    logic [20:0] visit_gainc;
+    logic [31:0] visit_code_nominal;
+    logic [15:0] visit_chip_ratio;
+
+    always_ff @(posedge gclk or negedge rst_n) begin
+        if (!rst_n) begin
+            visit_dump_shift <= 4'd0;
+            visit_gain1 <= 21'd0;
+            visit_gain2 <= 21'd0;
+            visit_gain3 <= 21'd0;
+            visit_gainf <= 21'd0;
+            visit_gainc <= 21'd0;
+            visit_code_nominal <= 32'd0;
+            visit_chip_ratio <= 16'd0;
+        end else if (beam_begin) begin
+            visit_dump_shift <= dump_shift;
+            visit_gain1 <= gain1;
+            visit_gain2 <= gain2;
+            visit_gain3 <= gain3;
+            visit_gainf <= gainf;
+            visit_gainc <= gainc;
+            visit_code_nominal <= code_nominal;
+            visit_chip_ratio <= chip_ratio;
+        end
+    end
+
     // MEMORY REGISTER ROWS
     logic [47:0] history_capture;
     logic [63:0] state_capture;
@@ -423,7 +459,7 @@ module cluster_engine (
         endcase
     end
 
-    assign shifted_sum = $signed(raw_sum) >>> dump_shift;
+    assign shifted_sum = $signed(raw_sum) >>> visit_dump_shift;
 
     always_comb begin
         if (shifted_sum > 30'sd32767) begin
@@ -501,32 +537,32 @@ module cluster_engine (
                 operand_b = 17'(signed'(prompt_q));
             end
             at[S_MEASURE]: begin
-                operand_a = 17'(signed'(gain3[15:0]));
+                operand_a = 17'(signed'(visit_gain3[15:0]));
                 operand_b = 17'(signed'(phase_error));
             end
             at[S_MEASURE + 1]: begin
-                operand_a = 17'(signed'(gain2[15:0]));
+                operand_a = 17'(signed'(visit_gain2[15:0]));
                 operand_b = 17'(signed'(phase_error));
             end
             at[S_MEASURE + 2]: begin
-                operand_a = 17'(signed'(gain1[15:0]));
+                operand_a = 17'(signed'(visit_gain1[15:0]));
                 operand_b = 17'(signed'(phase_error));
             end
             at[S_DE_TERM]: begin
-                operand_a = 17'(signed'(gainc[15:0]));
+                operand_a = 17'(signed'(visit_gainc[15:0]));
                 operand_b = 17'(signed'(code_error));
             end
             at[S_FE_TERM]: begin
-                operand_a = 17'(signed'(gainf[15:0]));
+                operand_a = 17'(signed'(visit_gainf[15:0]));
                 operand_b = 17'(signed'(freq_error));
             end
             at[S_CODE_AID]: begin
                 operand_a = {1'b0, freq[15:0]};
-                operand_b = {1'b0, chip_ratio};
+                operand_b = {1'b0, visit_chip_ratio};
             end
             at[S_CODE_AID + 1]: begin
                 operand_a = 17'(signed'(freq[31:16]));
-                operand_b = {1'b0, chip_ratio};
+                operand_b = {1'b0, visit_chip_ratio};
             end
             default: begin
                 multiply = 1'b0;
@@ -614,11 +650,11 @@ module cluster_engine (
 
     always_comb begin
         case (1'b1)
-            at[S_MEASURE + 2]: term_shift = gain3[20:16];
-            at[S_MEASURE + 3]: term_shift = gain2[20:16];
-            at[S_MEASURE + 4]: term_shift = gain1[20:16];
-            at[S_DE_TERM + 2]: term_shift = gainc[20:16];
-            default:           term_shift = gainf[20:16];
+            at[S_MEASURE + 2]: term_shift = visit_gain3[20:16];
+            at[S_MEASURE + 3]: term_shift = visit_gain2[20:16];
+            at[S_MEASURE + 4]: term_shift = visit_gain1[20:16];
+            at[S_DE_TERM + 2]: term_shift = visit_gainc[20:16];
+            default:           term_shift = visit_gainf[20:16];
         endcase
     end
 
@@ -630,7 +666,7 @@ module cluster_engine (
         .rst_n          (rst_n),
         .product        (product),
         .term_shift     (term_shift),
-        .code_nominal   (code_nominal),
+        .code_nominal   (visit_code_nominal),
         .state_word     (state_capture),
         .aid_word       (state_capture),
         .use_state      (flag_use_state),

@@ -95,6 +95,7 @@ module dyn_interp (
     logic [63:0] knot0;                 // {rate0, doppler0}
     logic [32:0] doppler_step;          // doppler1 - doppler0
     logic [32:0] rate_step;             // rate1 - rate0
+    logic [31:0] beam_samples;          // KNOT_SAMPLES as taken for the current beam
     logic [63:0] capture0;              // table read data
     logic [63:0] capture1;
 
@@ -232,20 +233,20 @@ module dyn_interp (
             end
             GROUP_SLOPE1_LOW: begin
                 operand_a = {{16{knot1[63]}}, knot1[63:32]};
-                operand_b = {4'd0, knot_samples[15:0]};
+                operand_b = {4'd0, beam_samples[15:0]};
             end
             GROUP_SLOPE1: begin
                 operand_a = {{16{knot1[63]}}, knot1[63:32]};
-                operand_b = {4'd0, knot_samples[31:16]};
+                operand_b = {4'd0, beam_samples[31:16]};
                 addend = {{16{result[47]}}, result[47:16]};
             end
             GROUP_SLOPE0_LOW: begin
                 operand_a = {{16{knot0[63]}}, knot0[63:32]};
-                operand_b = {4'd0, knot_samples[15:0]};
+                operand_b = {4'd0, beam_samples[15:0]};
             end
             GROUP_SLOPE0: begin
                 operand_a = {{16{knot0[63]}}, knot0[63:32]};
-                operand_b = {4'd0, knot_samples[31:16]};
+                operand_b = {4'd0, beam_samples[31:16]};
                 addend = {{16{result[47]}}, result[47:16]};
             end
             GROUP_DOPPLER: begin
@@ -361,7 +362,13 @@ module dyn_interp (
             h10 <= 18'd0;
             h11 <= 18'd0;
             slope1 <= 48'd0;
+            beam_samples <= 32'd0;
         end else begin
+            // The slopes read KNOT_SAMPLES in four groups; each beam's aid
+            // takes it once, when the beam is chosen, and uses that copy.
+            if (phase == PHASE_RANGE || (phase == PHASE_RESOLVE_HIGH && group == GROUP_DOPPLER)) begin
+                beam_samples <= knot_samples;
+            end
             if (phase == PHASE_TIME) begin
                 offset <= target_epoch - knot_epoch0;
             end
