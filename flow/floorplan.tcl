@@ -43,9 +43,10 @@ foreach inst [$block getInsts] {
 # GROWTH AFTER SYNTHESIS
 # Scan, the clock tree and repair grew the cluster's cells by 23% from synthesis to the ECO
 # of run bc-8 (767,591 to 944,823 um2; 19% at bc-7, before register-free modules were
-# flattened), and the top's by 29% to global route (run top-7), so each core is sized for 56%
-# after growth.
-set growth [dict create beam_cluster 1.23 cpt_top 1.29]
+# flattened), and the top's by 33% to the ECO of run top-17 (239,009 to 318,433 um2), so each
+# core is sized for 56% after growth. The top takes 1.34, which puts its band near 55.5% at
+# top-17's growth, inside the 55 to 56% that the floorplan check allows.
+set growth [dict create beam_cluster 1.23 cpt_top 1.34]
 set core_area [expr {($cell_area * [dict get $growth $level] + $macro_area) / $utilisation}]
 
 # OUTLINE
