@@ -216,8 +216,8 @@ Samples, slot groups and epochs
 
 Each cluster has ``LANES`` = 2 correlator lanes and 8 beams. Lane L serves beams 4L to 4L+3.
 ``LANES`` = 1 is kept for size trials: the cluster then correlates beams 0 to 3 only. The engine
-still walks eight beams, so beams 4 to 7 report zero sums, and the memory maps stay as they
-are.
+still walks eight beams, so beams 4 to 7 report zero sums and zero phase, lfsr and code_frac,
+and the memory maps stay as they are.
 A slot group is started by a cycle in which the port register holds ``smp_valid`` or ``epoch``.
 It occupies the next four cycles, slots 0 to 3, and in slot k lane L serves beam 4L+k.
 
@@ -330,6 +330,8 @@ Carrier loop (third order, with a frequency-error term), 32-bit integrators ``ac
 * ``acc1 = acc1 + acc2 + term(GAIN2, pe) + term(GAINF, fe)``
 * ``corr = acc1 + term(GAIN1, pe)``
 
+The lines apply in order, each using the values just updated.
+
 Staged words for the next load (aid words in 2\ :sup:`-40` cycle per sample and
 2\ :sup:`-56` cycle per sample squared):
 
@@ -339,7 +341,7 @@ Staged words for the next load (aid words in 2\ :sup:`-40` cycle per sample and
 * ``code_rate = CODE_NOMINAL + code_aid + term(GAINC, de)`` (32 bits)
 
 A beam that is not tracking at the closing group gets a record with ``m`` computed with
-``offset = 0`` and no slip test, but its loop state and history are not written, and its staged
+``offset = 0`` and 0 in its offset field, and no slip test, but its loop state and history are not written, and its staged
 words are ``freq = 0``, ``rate = 0`` and ``code_rate = CODE_NOMINAL``.
 
 A beam that starts at a load has been correlated with its old NCO words until then, so the walk
@@ -435,7 +437,8 @@ Cluster registers (cfg_*)
 -------------------------
 
 Every write completes at once except the aid words, which wait with ``cfg_ready`` low while the
-loop engine holds the loop-state memory. Unlisted addresses ignore writes.
+loop engine holds the loop-state memory. A write during the walk reaches the beams whose visit
+begins after it; each visit uses one value of every register. Unlisted addresses ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -493,7 +496,8 @@ loop engine holds the loop-state memory. Unlisted addresses ignore writes.
 
 A start written during epoch E is taken at the closing group of epoch E, staged by the engine
 walk after it, and loads at the closing group of epoch E+1: the beam's first tracked sample is the
-first sample of epoch E+2. A stop clears the beam's tracking, state-valid and depth bits in the
+first sample of epoch E+2. A start is armed until the closing group that takes it, and staged from
+then until its load. A stop clears the beam's tracking, state-valid and depth bits in the
 cycle after the write.
 
 Aid words written during epoch E go to parity (E+1) mod 2 and are used by the walk after the
@@ -547,7 +551,9 @@ sample squared).
 
 During epoch E, for every beam enabled in ``AID_ENABLE``, the interpolator computes the aid for
 the NCO load at the closing group of epoch E+1 and writes it to the cluster as ``AID_LO`` then
-``AID_HI``. With ``t = E + 2 - KNOT_EPOCH0`` in 32 bits, ``j = t >> KNOT_SHIFT`` and
+``AID_HI``. No pass runs in epoch 0, so the load at the closing group of epoch 1 has no aid. A
+write during a pass may reach a beam's aid or not, for each top register and knot word on its
+own; each is read whole. With ``t = E + 2 - KNOT_EPOCH0`` in 32 bits, ``j = t >> KNOT_SHIFT`` and
 ``u = (t mod 2^KNOT_SHIFT) << (16 - KNOT_SHIFT)`` (Q16); no aid is written when bit 31 of ``t``
 is set or ``j > 14``. The knot tables are not reset, so the host writes the knots before it
 enables a beam's aids. With ``u2 = (u*u) >> 16``, ``u3 = (u2*u) >> 16`` and the Q16 basis
@@ -596,7 +602,8 @@ The packer takes whole records from the four ``meas_*`` ports in turn (cluster 0
 0 again), fills in the cluster index and writes the words to the measurement FIFO. A record is
 written only when the FIFO has room for all of it; otherwise it is dropped and counted. Its words
 are handed to the host side only after its last word is written, so the host never sees part of
-a record. After every closing strobe the packer also writes a status record of three words:
+a record. At every closing strobe the packer also writes a status record, ahead of the beam
+records of the epoch that the strobe closes, of three words:
 
 .. list-table::
    :header-rows: 1
@@ -606,13 +613,15 @@ a record. After every closing strobe the packer also writes a status record of t
      - field
    * - 0
      - 31:24, 23:22, 21:12, 11:0
-     - 0xA5, 01 (status), 0, epoch number low 12 bits
+     - 0xA5, 01 (status), 0, number of the epoch that the strobe closes, low 12 bits
    * - 1
      - 31:16, 15:0
      - packets dropped, records dropped (16-bit counters that stop at 65535)
    * - 2
      - 2, 1, 0
-     - ADC side was reset, host side was reset, sample FIFO overflowed (sticky since core reset)
+     - ADC side was reset, host side was reset, sample FIFO overflowed (sticky since core reset; a side reset already asserted when the core reset ends sets no flag)
+
+A status record follows the same rule and is counted with the records dropped.
 
 For every beam record whose tracking bit is set, ``tb_phase_valid`` is high for one cycle with
 
@@ -643,8 +652,12 @@ crossing that it touches.
 * ``rst_host_n`` alone: the inbound FIFO and the measurement FIFO are emptied on both sides, the
   decoder returns to the hunt and drops a packet in progress, and the packer drops the record in
   progress. ``host_in_ready`` and ``host_out_valid`` stay low until both sides are out of reset.
+  A packet whose check word moved before the reset is either written whole or dropped, and which
+  of the two is free.
 * ``rst_core_n``: every core register, every cluster's loop state bits and all FIFOs are reset;
-  the ADC and host sides see it as above.
+  the ADC and host sides see it as above. A ``tb_epoch`` strobe is taken from the third rising
+  edge of ``clk_core`` after ``rst_core_n`` rises (the fourth when the release comes too close to
+  the first edge); an earlier one is lost.
 
 A sample FIFO overflow also stops every beam. A stopped beam keeps producing records with the
 tracking bit clear until the host starts it again.

@@ -173,8 +173,8 @@ views in the fast corner at -40 C, as they are the nearest that the kit provides
 macro pins in that corner is therefore 15 C colder than the standard cells around it.
 
 The measurement FIFO holds one epoch of records: 32 beams x 7 words + 3 status words = 227 of
-256 words. The host drains that in 227 x 20 ns = 4.5 us, well inside the shortest epoch
-(4,096 x 7.2727 ns = 29.8 us).
+256 words. The host side hands out one word every third ``clk_host`` cycle, so the host drains that in
+227 x 60 ns = 13.6 us, inside the shortest epoch (4,096 x 7.2727 ns = 29.8 us).
 
 Clocks
 ------
