@@ -175,14 +175,49 @@ proc early_candidates {clock target tap_x tap_y} {
 # Routed, the pins moved from their placement estimates by up to 0.17 ns (run top-12:
 # u_dyn_table1 from -0.849 to -0.678 ns), and the ECO trims each offset by resizing those
 # cells, which it can do in both directions only where there are such cells.
+# Where no candidate reaches the aim, the earliest chain is kept if it still lands ahead of
+# the intent. Run bc-15's tree put the cluster's registers at 2.137 ns, and the chain from
+# the port, 2,169 um from the history SRAM, reached only -0.820 ns.
 set reserve 0.25
 set tapped 0
+
+proc build_chain {iterm source from_x from_y tap_x tap_y distance} {
+    global block tapped
+    set stages [expr {max(1, int(ceil($distance / 400.0)))}]
+    set chain {}
+    for {set stage 0} {$stage <= $stages} {incr stage} {
+        incr tapped
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] skew_tap_$tapped]
+        $buffer setLocation [expr {round($from_x + ($tap_x - $from_x) * $stage / double($stages))}] \
+            [expr {round($from_y + ($tap_y - $from_y) * $stage / double($stages))}]
+        $buffer setPlacementStatus PLACED
+        set net [odb::dbNet_create $block skew_tap_net_$tapped]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $source
+        [$buffer findITerm X] connect $net
+        lappend chain $buffer $net
+        set source $net
+    }
+    $iterm connect $source
+    estimate_parasitics -placement
+    return [list $stages $chain]
+}
+
+proc remove_chain {iterm chain} {
+    $iterm disconnect
+    foreach {buffer net} $chain {
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+    }
+    estimate_parasitics -placement
+}
+
 foreach row $schedule {
-    lassign $row pattern path slow fast taps reason
-    if {$slow >= 0} continue
+    lassign $row pattern path intent fast taps reason
+    if {$intent >= 0} continue
     set clock [clock_of [pins_of $pattern]]
     set reference [dict get [reference_latency $scheduled $clock] slow]
-    set slow [expr {$slow - $reserve}]
+    set slow [expr {$intent - $reserve}]
     set target [expr {$reference + $slow}]
     foreach tap [pins_of $taps] {
         set iterm [$block findITerm [db_name $tap]]
@@ -195,27 +230,11 @@ foreach row $schedule {
         remove_unloaded $old
         set placed 0
         set ceiling 1e9
+        set earliest {}
         foreach candidate $candidates {
             lassign $candidate latency best from_x from_y distance
             if {$latency > $ceiling} continue
-            set stages [expr {max(1, int(ceil($distance / 400.0)))}]
-            set source $best
-            set chain {}
-            for {set stage 0} {$stage <= $stages} {incr stage} {
-                incr tapped
-                set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] skew_tap_$tapped]
-                $buffer setLocation [expr {round($from_x + ($tap_x - $from_x) * $stage / double($stages))}] \
-                    [expr {round($from_y + ($tap_y - $from_y) * $stage / double($stages))}]
-                $buffer setPlacementStatus PLACED
-                set net [odb::dbNet_create $block skew_tap_net_$tapped]
-                $net setSigType CLOCK
-                [$buffer findITerm A] connect $source
-                [$buffer findITerm X] connect $net
-                lappend chain $buffer $net
-                set source $net
-            }
-            $iterm connect $source
-            estimate_parasitics -placement
+            lassign [build_chain $iterm $best $from_x $from_y $tap_x $tap_y $distance] stages chain
             set achieved [dict get [offsets $row] slow]
             puts [format "%s tapped from %s at %.3f ns, %.0f um away, %d buffers: %.3f ns" \
                 [get_full_name $tap] [$best getName] $latency $distance $stages $achieved]
@@ -223,13 +242,18 @@ foreach row $schedule {
                 set placed 1
                 break
             }
-            $iterm disconnect
-            foreach {buffer net} $chain {
-                odb::dbInst_destroy $buffer
-                odb::dbNet_destroy $net
+            if {![llength $earliest] || $achieved < [lindex $earliest 0]} {
+                set earliest [list $achieved $candidate]
             }
-            estimate_parasitics -placement
+            remove_chain $iterm $chain
             set ceiling [expr {$latency - 0.2}]
+        }
+        if {!$placed && [llength $earliest] && [lindex $earliest 0] <= $intent} {
+            lassign [lindex $earliest 1] latency best from_x from_y distance
+            build_chain $iterm $best $from_x $from_y $tap_x $tap_y $distance
+            puts [format "%s kept the chain from %s at %.3f ns, ahead of its intent but not of its aim" \
+                [get_full_name $tap] [$best getName] [dict get [offsets $row] slow]]
+            set placed 1
         }
         if {!$placed} {
             error "no tree net switches early enough for $pattern"

@@ -25,6 +25,7 @@ module cpt_tb;
   localparam int PARAM_FIRST_SAMPLE     = 6;
   localparam int PARAM_ALIGN_SAMPLE     = 7;
   localparam int PARAM_FIGURE           = 8;
+  localparam int PARAM_CHOICES          = 9;
 
   localparam int READY_LOW    = 0;
   localparam int READY_HIGH   = 1;
@@ -45,6 +46,7 @@ module cpt_tb;
   localparam int BLOCK_MEASURE     = 1 << 2;
   localparam int BLOCK_POWER       = 1 << 3;
   localparam int BLOCK_STATUS_DROP = 1 << 4;
+  localparam int BLOCK_CHOICES     = 1 << 5;
 
   localparam int FIGURE_NONE              = 0;
   localparam int FIGURE_CYCLES_PER_SAMPLE = 1;
@@ -55,6 +57,8 @@ module cpt_tb;
   localparam int BEAMS_ALL   = 32;
   localparam int BLOCK_LINES = 1 + 3 + BEAMS_ALL * 7;
   localparam int MAX_BLOCKS  = 64;
+  localparam int MAX_CHOICE_LINES = 16384;
+  localparam int MAX_DISTINCT     = 16;
   localparam int MIN_EPOCH   = 4100;    // clk_core cycles strobe to strobe, above the 4,096 minimum
   localparam int DRAIN       = 64;      // idle cycles before a strobe so the closing group holds no sample
   localparam int SETTLE      = 16;      // cycles after a strobe before samples resume
@@ -117,6 +121,7 @@ module cpt_tb;
   logic [15:0] samples [0:65535];
   logic [31:0] host_words [0:16383];
   logic [63:0] expected [0:MAX_BLOCKS*BLOCK_LINES-1];
+  logic [63:0] choice_lines [0:MAX_CHOICE_LINES-1];
 
   string test_name;
   int    first_operation = 1;
@@ -172,6 +177,13 @@ module cpt_tb;
   int          records_taken = 0;
   int          records_discarded = 0;
   int          phases_taken = 0;
+  int          choices_taken = 0;
+
+  // blocks whose beam records may follow any of several register values, taken in order
+  int          choice_base [0:MAX_BLOCKS-1];
+  int          choice_distinct [0:MAX_BLOCKS-1];
+  int          choice_length [0:MAX_BLOCKS-1];
+  int          choice_position [0:MAX_BLOCKS-1][0:3];
   int          status_drops = 0;
   real         worst_power_db = 0.0;
 
@@ -470,17 +482,69 @@ module cpt_tb;
         fail($sformatf("second record of beam %0d in block %0d", beam, block));
       if (!status_seen[block] && (block_flags(block) & (BLOCK_DROP_OK | BLOCK_LOSS_OK)) == 0)
         fail($sformatf("record of beam %0d in block %0d ahead of the status record", beam, block));
-      for (int word = 0; word < 7; word++) begin
-        logic [63:0] line = beam_line(block, beam, word);
-        if (!agrees(line, record[word]))
-          fail($sformatf("block %0d beam %0d word %0d is %h, expected %h mask %h", block, beam, word,
-                         record[word], line[31:0], line[63:32]));
-      end
+      if ((block_flags(block) & BLOCK_CHOICES) != 0)
+        check_choices(block, beam);
+      else
+        for (int word = 0; word < 7; word++) begin
+          logic [63:0] line = beam_line(block, beam, word);
+          if (!agrees(line, record[word]))
+            fail($sformatf("block %0d beam %0d word %0d is %h, expected %h mask %h", block, beam, word,
+                           record[word], line[31:0], line[63:32]));
+        end
       beam_seen[block][beam] = 1'b1;
       if (sample_count[block] == 0)
         sample_count[block] = int'(record[2][15:0]) + 1;
       if ((block_flags(block) & BLOCK_POWER) != 0)
         check_power(block, beam);
+    end
+  endtask
+
+  // A cluster's records come in beam order, and no beam may take a value that was replaced before
+  // the value of the beam ahead of it, so the search starts at that beam's place in the sequence.
+  task automatic check_choices(input int block, input int beam);
+    int cluster = beam / 8;
+    int sequence_base = choice_base[block] + 1;
+    int record_base = sequence_base + choice_length[block];
+    bit fits [0:MAX_DISTINCT-1];
+    if (choice_base[block] < 0) begin
+      fail($sformatf("block %0d has no choices in the case files", block));
+      return;
+    end
+    for (int number = 0; number < choice_distinct[block]; number++) begin
+      fits[number] = 1'b1;
+      for (int word = 0; word < 7; word++)
+        if (!agrees(choice_lines[record_base + BEAMS_ALL * 7 * number + 7 * beam + word], record[word]))
+          fits[number] = 1'b0;
+    end
+    for (int place = choice_position[block][cluster]; place < choice_length[block]; place++)
+      if (fits[int'(choice_lines[sequence_base + place])]) begin
+        choice_position[block][cluster] = place;
+        choices_taken++;
+        return;
+      end
+    fail($sformatf("block %0d beam %0d record %h %h %h %h %h %h %h fits no choice from place %0d on",
+                   block, beam, record[0], record[1], record[2], record[3], record[4], record[5], record[6],
+                   choice_position[block][cluster]));
+  endtask
+
+  task automatic load_choices();
+    int line = 0;
+    choice_lines[0] = 64'hFFFF_FFFF_FFFF_FFFF;
+    $readmemh({case_folder, "/", test_name, ".choices"}, choice_lines);
+    while (line < MAX_CHOICE_LINES && choice_lines[line] != 64'hFFFF_FFFF_FFFF_FFFF) begin
+      int block = int'(choice_lines[line][63:32]);
+      if (block >= MAX_BLOCKS || choice_lines[line][31:16] > MAX_DISTINCT) begin
+        $display("BENCH FAIL: %s/%s.choices is malformed at line %0d", case_folder, test_name, line);
+        $finish;
+      end
+      choice_base[block] = line;
+      choice_distinct[block] = int'(choice_lines[line][31:16]);
+      choice_length[block] = int'(choice_lines[line][15:0]);
+      line += 1 + choice_length[block] + choice_distinct[block] * BEAMS_ALL * 7;
+    end
+    if (line == 0) begin
+      $display("BENCH FAIL: %s/%s.choices is missing or empty", case_folder, test_name);
+      $finish;
     end
   endtask
 
@@ -750,6 +814,7 @@ module cpt_tb;
         align_hit = 1'b0;
       end
       PARAM_FIGURE: figure = value;
+      PARAM_CHOICES: begin end
       default: fail($sformatf("unknown parameter %0d", ident));
     endcase
   endtask
@@ -779,6 +844,16 @@ module cpt_tb;
       $display("BENCH FAIL: %0d epochs, the bench holds %0d", block_count, MAX_BLOCKS);
       $finish;
     end
+    for (int block = 0; block < MAX_BLOCKS; block++) begin
+      choice_base[block] = -1;
+      choice_distinct[block] = 0;
+      choice_length[block] = 0;
+      for (int cluster = 0; cluster < 4; cluster++)
+        choice_position[block][cluster] = 0;
+    end
+    for (int index = 1; index < 4096 && ops[index][63:56] != OP_END[7:0]; index++)
+      if (ops[index][63:56] == OP_PARAM[7:0] && ops[index][55:32] == PARAM_CHOICES)
+        load_choices();
     for (int block = 0; block < MAX_BLOCKS; block++) begin
       status_seen[block] = 1'b0;
       counted_missing[block] = 0;
@@ -814,6 +889,8 @@ module cpt_tb;
       $display("worst prompt power difference %.3f dB", worst_power_db);
     $display("%0d records and %0d phase-offset records checked, %0d partial records cut by resets",
              records_taken, phases_taken, records_discarded);
+    if (choices_taken > 0)
+      $display("%0d records matched one of their choices", choices_taken);
     if (errors == 0)
       $display("BENCH PASS");
     else
