@@ -77,7 +77,9 @@
       "+test=malformed",
       "+test=backpressure",
       "+test=walk_traffic",
-      "+test=overflow"
+      "+test=overflow",
+      "+test=walk_shift",
+      "+test=walk_gains"
     ]
   },
   "spec": "doc/interface.rst",

@@ -912,14 +912,18 @@ def overflow(case):
 
 
 # Sweep epochs are strobed at the bench's minimum spacing of 4,100 cycles, and a train of host
-# words starts a set number of cycles ahead of the strobe, so that it runs through the walk.
+# words starts a set number of cycles ahead of the strobe, so that it runs through the walk. The
+# bench waits 64 cycles after its last operation before a strobe, so the lead is at least 64.
+# Zero words ahead of the first packet, which the decoder skips while it hunts, move the train by
+# whole host cycles.
 SWEEP_EPOCH = 4100
 SWEEP_SETTLE = 17
 
 
-def sweep_train(case, lead, words):
+def sweep_train(case, lead, filler, words):
+    assert lead >= 64
     case.wait(SWEEP_EPOCH - SWEEP_SETTLE - lead)
-    case.train(words)
+    case.train([0] * filler + words)
 
 
 def walk_shift(case):
@@ -929,14 +933,15 @@ def walk_shift(case):
     # one visit takes changes no later record. A constant sample keeps every sum far from zero and
     # from the rails for shifts 7 to 15, where each value gives its own IP and QP.
     #
-    # Writes are broadcast back to back. During the walk the cluster bus moves a word about every
-    # five cycles, so each cluster takes a new value about every 20 cycles, cluster c about 5c
-    # cycles after cluster 0. A visit lasts about 53 cycles, so the eight visits of one walk meet the
-    # writes at eight different steps, and the lead of the train steps by three cycles an epoch.
+    # Writes are broadcast back to back. During the walk the cluster bus gives each cluster a new
+    # value every 26 cycles, cluster c about 5c cycles after cluster 0, and visits begin 63 cycles
+    # apart, so one walk meets about 20 steps of a visit, about three apart. The lead and the zero
+    # words step by one from epoch to epoch, so nine epochs meet the other steps. Every cycle of
+    # the walk, rather than every step of a visit, would take 26 epochs at this rate.
     case.param(PARAM_CHOICES, 1)
     n = 860
     levels = [(100, -70), (-90, 110), (120, 60), (-70, -100), (80, 127), (-127, 50), (110, -120), (60, 90)]
-    pairs = [(9, 12), (13, 8), (7, 15), (11, 10), (14, 9), (8, 13)]
+    pairs = [(9, 12), (13, 8), (7, 15), (11, 10), (14, 9), (8, 13), (12, 7), (15, 11), (10, 14)]
     current = 10
     case.write(DUMP_SHIFT, [current])
     case.const(n, *levels[-1])
@@ -945,8 +950,8 @@ def walk_shift(case):
     for k, (first, second) in enumerate(pairs):
         values = [first, second] * 15
         words = [word for value in values for word in cluster_packet(DUMP_SHIFT, [value])]
-        case.const(n, *levels[k])
-        sweep_train(case, 40 + 3 * k, words)
+        case.const(n, *levels[k % len(levels)])
+        sweep_train(case, 64 + k, k % 3, words)
         case.epoch_shifts([current] + values)
         case.apply(words)
         current = values[-1]
@@ -956,8 +961,8 @@ def walk_shift(case):
     words = []
     for value in values:
         words += cluster_packet(DUMP_SHIFT, [value]) + [0] * 16
-    case.const(n, *levels[len(pairs)])
-    sweep_train(case, 10, words)
+    case.const(n, *levels[len(pairs) % len(levels)])
+    sweep_train(case, 64, 0, words)
     case.epoch_shifts([current] + values)
     case.apply(words)
 
@@ -986,15 +991,16 @@ def walk_gains(case):
     #
     # While an aid pair waits for the end of the walk it holds the cluster bus, so the gains are
     # swept in epochs with AID_ENABLE clear and KNOT_SAMPLES in epochs with every beam enabled.
-    # The gains go to cluster 0 alone. During the walk the cluster bus moves a word about every
-    # five cycles, so a four-word packet lands a register about every five cycles and each
-    # register about every 20 or 40; over the eight visits of one walk these land at different
-    # steps, and the lead of the train steps by five cycles an epoch. KNOT_SAMPLES needs no bus
-    # move, so a packet of three words lands every 8.25 cycles; a beam's aid takes about 45
-    # cycles, so the thirty-two beams of one pass meet the writes at every step, and the lead steps
-    # by one cycle an epoch.
+    # The gains go to cluster 0 alone, as a burst of four words and one of a single word, which the
+    # cluster bus moves in about 43 cycles during the walk. Visits begin 63 cycles apart, so the
+    # eight visits of a walk meet each register at different steps; the order of the bursts
+    # alternates and the lead steps by one from epoch to epoch, so twelve epochs meet most steps.
+    # KNOT_SAMPLES needs no bus move, so a packet of three words lands every 8 or 9 cycles. A
+    # beam's aid takes 47 cycles, so the beams of one pass meet the writes at every step of an aid.
     rng = random.Random(22)
     n = 860
+    sweeps = 12
+    passes = 3
     case.sky = Sky(noise=16.0, noise_seed=21)
 
     encodings = {}
@@ -1016,8 +1022,10 @@ def walk_gains(case):
             pair.append((doppler, rate))
         knots.append(pair)
         case.send(packet(KNOT_PACKET, 2 * 16 * beam, [pair[0][0], pair[0][1], pair[1][0], pair[1][1]]), settle=0)
-    # The aids of epochs 9 to 17 lie between knots 0 and 1, with t = E - 2 never a multiple of 16.
-    case.write_top(KNOT_EPOCH0, [4, 4, KNOT_PAIR[0], 0], settle=0)
+    # Every aid of the run lies between knots 0 and 1 and none falls on a knot, where the slopes
+    # would not count.
+    knot_epoch0 = sweeps - 6
+    case.write_top(KNOT_EPOCH0, [knot_epoch0, 4, KNOT_PAIR[0], 0], settle=0)
     start_beams(case, range(CLUSTERS * BEAMS))
     case.host_wait()
     for _ in range(2):
@@ -1026,30 +1034,32 @@ def walk_gains(case):
 
     # Gains, cluster 0
     written = {address: 0 for address in encodings}
-    sweeps = 6
     for k in range(sweeps):
         words = []
-        for index in range(14):
-            first = GAIN1 if index % 2 == 0 else GAIN2
-            payload = []
-            for address in range(first, first + 4):
-                written[address] += 1
-                payload.append(encodings[address][written[address] % 2])
-            words += cluster_packet(first, payload, cluster=0)
+        groups = [[GAIN1, GAIN2, GAIN1 + 2, GAIN1 + 3], [GAINC]]
+        if k % 2:
+            groups = [[GAIN2, GAIN1 + 2, GAIN1 + 3, GAINC], [GAIN1]]
+        for _ in range(20):
+            for group in groups:
+                payload = []
+                for address in group:
+                    written[address] += 1
+                    payload.append(encodings[address][written[address] % 2])
+                words += cluster_packet(group[0], payload, cluster=0)
         if k == sweeps - 1:
             words += packet(TOP_PACKET, KNOT_SAMPLES + 1, [MASK32])
         case.sky_stream(n)
-        sweep_train(case, 40 + 5 * k, words)
+        sweep_train(case, 64 + k, k % 3, words)
         case.epoch()
         case.apply(words)
 
     # KNOT_SAMPLES
-    for k in range(9):
+    for k in range(passes):
         words = []
         for index in range(250):
             words += packet(TOP_PACKET, KNOT_SAMPLES, [KNOT_PAIR[(index + 1) % 2]])
         case.sky_stream(n)
-        sweep_train(case, 40 + k, words)
+        sweep_train(case, 64 + k, k % 3, words)
         case.epoch()
         case.apply(words)
     case.sky_stream(n)
@@ -1057,9 +1067,11 @@ def walk_gains(case):
 
     # Whole values give one aid and torn ones another, for every beam and epoch of the run
     torn = ((KNOT_PAIR[0] & 0xFFFF0000) | (KNOT_PAIR[1] & 0xFFFF), (KNOT_PAIR[1] & 0xFFFF0000) | (KNOT_PAIR[0] & 0xFFFF))
+    first = 2 + sweeps + 1 + 2 - knot_epoch0
+    assert 0 < first and first + passes < 16
     for beam, pair in enumerate(knots):
         words = [doppler | (rate << 32) for doppler, rate in pair] + [0] * 14
-        for t in range(1, 16):
+        for t in range(first, first + passes + 1):
             whole = [hermite_aid(t, 4, words, value) for value in KNOT_PAIR]
             assert whole[0] == whole[1]
             for slope1 in KNOT_PAIR + torn:
