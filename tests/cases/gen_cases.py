@@ -1026,6 +1026,11 @@ def walk_gains(case):
     # would not count.
     knot_epoch0 = sweeps - 6
     case.write_top(KNOT_EPOCH0, [knot_epoch0, 4, KNOT_PAIR[0], 0], settle=0)
+    # Seeds of their own give early and late sums that differ, so de and the GAINC term are not 0.
+    seeds = rng.sample(range(1, 1024), CLUSTERS * BEAMS)
+    for cluster in range(CLUSTERS):
+        for first in (0, 4):
+            case.write(SEED + first, seeds[8 * cluster + first:8 * cluster + first + 4], cluster=cluster, settle=0)
     start_beams(case, range(CLUSTERS * BEAMS))
     case.host_wait()
     for _ in range(2):
