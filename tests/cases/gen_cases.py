@@ -328,6 +328,29 @@ class Case:
         block["choices"] = {"sequence": [distinct.index(value) for value in sequence], "records": records}
         return block
 
+    def epoch_stops(self, words, beams, flags=0):
+        """An epoch whose walk meets BEAM_STOP writes. A stopped beam's record is that of a beam not
+        stopped when the stop lands after its visit begins, else that of a beam stopped before the walk."""
+        records = []
+        for stopped in (False, True):
+            model = copy.deepcopy(self.model)
+            if stopped:
+                for word in words:
+                    model.host_word(word)
+            model.epoch()
+            closed = model.records_of_epoch(model.epoch_number - 1)
+            records.append([list(closed[(c, b)]) for c in range(CLUSTERS) for b in range(BEAMS)])
+        # Later epochs differ with the landing, so the case varies it and masks what it moves there.
+        landing = self.choice("stop_landing", ("after", "before"))
+        if landing == "before":
+            self.apply(words)
+        block = self.epoch(flags | BLOCK_CHOICES)
+        if landing == "after":
+            self.apply(words)
+        # Each beam takes either set on its own, so the sequence lets every beam move one step.
+        block["choices"] = {"sequence": [0, 1] * len(beams), "records": records}
+        return block
+
     def run_epoch(self, n, packets=(), flags=0):
         """One epoch of sky samples, with host packets sent well clear of the engine walk."""
         self.sky_stream(n)
@@ -529,7 +552,8 @@ def workload(case):
 
 
 def saturate(case):
-    """Beams track, then the ADC outruns the core, so the FIFO overflows and every beam stops."""
+    """Beams track and some are stopped during a walk, then the ADC outruns the core, so the FIFO
+    overflows and every beam stops."""
     rng = random.Random(12)
     beams = random_beams(rng, range(8))
     case.sky = Sky(noise=8.0, noise_seed=4)
@@ -538,6 +562,20 @@ def saturate(case):
     tracking_setup(case, beams, N, 10)
     for _ in range(3):
         case.run_epoch(N)
+
+    # Stops of beams 1 to 6 during the walk, once the loop states are valid. The stops land 55 cycles
+    # apart, 8 fewer than the visits, and 55 zero words put beam 1's about 34 cycles into its visit,
+    # so beams 2 to 5 meet their stops between the first step and the frequency error. Those visits
+    # must still use the loop state and frequency error taken at their first step. Beams 0 and 7
+    # keep tracking until the overflow.
+    case.param(PARAM_CHOICES, 1)
+    stopped = range(1, 7)
+    words = []
+    for n in stopped:
+        words += cluster_packet(BEAM_STOP, [1 << n], cluster=0) + [0] * 17
+    case.sky_stream(860)
+    sweep_train(case, 64, 55, words)
+    case.epoch_stops(words, stopped)
 
     # Overflow window: the FIFO drops samples, so only the framing and beam state are known.
     # It opens after the engine walk, because an overflow stops every beam at once.
