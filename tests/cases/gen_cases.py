@@ -44,6 +44,7 @@ AID_LO = 0x100
 
 KNOT_EPOCH0 = 0x00
 KNOT_SAMPLES = 0x02
+AID_ENABLE = 0x03
 
 CLUSTERS = 4
 BEAMS = 8
@@ -338,8 +339,7 @@ class Case:
                 for word in words:
                     model.host_word(word)
             model.epoch()
-            closed = model.records_of_epoch(model.epoch_number - 1)
-            records.append([list(closed[(c, b)]) for c in range(CLUSTERS) for b in range(BEAMS)])
+            records.append(closed_records(model))
         # Later epochs differ with the landing, so the case varies it and masks what it moves there.
         landing = self.choice("stop_landing", ("after", "before"))
         if landing == "before":
@@ -1022,7 +1022,8 @@ KNOT_PAIR = (0x0000FFFF, 0x00010000)
 
 
 def walk_gains(case):
-    """Gains rewritten all through the engine walk and KNOT_SAMPLES all through the aid pass."""
+    """Gains rewritten all through the engine walk, KNOT_SAMPLES all through the aid pass, and GAINC
+    with CODE_NOMINAL in one visit."""
     # The sky is noise alone, so pe, fe and de spread over most of their range in every visit and
     # every gain term is large. Each beam's staged frequency holds the GAIN1, GAIN2, GAIN3 and GAINF
     # terms of its visit; a GAINC term moves the code phase of every later epoch.
@@ -1105,8 +1106,44 @@ def walk_gains(case):
         sweep_train(case, 64 + k, k % 3, words)
         case.epoch()
         case.apply(words)
+
+    # GAINC and CODE_NOMINAL in one walk. The code rates that it stages move every later record, so
+    # it comes last, and AID_ENABLE is cleared well ahead of the strobe so that no aid pair holds the
+    # cluster bus in the walk. One burst writes GAINC and then CODE_NOMINAL five cycles later, and 75
+    # zero words bring it to cluster 0 about 12 cycles into visit 1. A visit takes both old values,
+    # both new ones or the new GAINC with the old CODE_NOMINAL, and each gives its own records two
+    # epochs later.
+    gain_new = gain_word(-SWEEP_GAINS[4][1], SWEEP_GAINS[4][2])
+    nominal_new = 0x40100000
+    aids_off = packet(TOP_PACKET, AID_ENABLE, [0])
+    burst = cluster_packet(GAINC, [gain_new, nominal_new])
+    gain_only = cluster_packet(GAINC, [gain_new])
+    nominal_only = cluster_packet(CODE_NOMINAL, [nominal_new])
+    states = {"old": ([], burst), "gap": (gain_only, nominal_only), "new": (burst, [])}
+    before, after = states[case.choice("code_words", ("new", "old", "gap"))]
+    case.param(PARAM_CHOICES, 1)
     case.sky_stream(n)
+    sweep_train(case, 150, 0, aids_off + [0] * 75 + burst)
+    case.apply(aids_off)
+    start = copy.deepcopy(case.model)
+    case.apply(before)
     case.epoch()
+    case.apply(after)
+    later = []
+    for flags in (0, BLOCK_CHOICES):
+        first_sample = len(case.samples)
+        case.sky_stream(n)
+        later.append(case.samples[first_sample:])
+        case.epoch(flags)
+
+    # No visit may take the old GAINC with the new CODE_NOMINAL, and that pair gives other records.
+    outcomes = [replay_walk(start, *states[name], later) for name in ("old", "gap", "new")]
+    mixed = replay_walk(start, nominal_only, gain_only, later)
+    for blocks in outcomes + [mixed]:
+        assert blocks[:2] == [block["beams"] for block in case.blocks[-3:-1]]
+    for b in range(BEAMS):
+        assert all(mixed[2][b] != blocks[2][b] for blocks in outcomes)
+    case.blocks[-1]["choices"] = {"sequence": [0, 1, 2], "records": [blocks[2] for blocks in outcomes]}
 
     # Whole values give one aid and torn ones another, for every beam and epoch of the run
     torn = ((KNOT_PAIR[0] & 0xFFFF0000) | (KNOT_PAIR[1] & 0xFFFF), (KNOT_PAIR[1] & 0xFFFF0000) | (KNOT_PAIR[0] & 0xFFFF))
@@ -1122,6 +1159,28 @@ def walk_gains(case):
                     if slope1 in torn or slope0 in torn:
                         assert torn_aid(t, words, slope1, slope0) != whole[0][0]
     case.finish()
+
+
+def replay_walk(model, before, after, later):
+    """Beam records of a walk with packets applied before and after it, and of the epochs after it."""
+    model = copy.deepcopy(model)
+    for word in before:
+        model.host_word(word)
+    model.epoch()
+    for word in after:
+        model.host_word(word)
+    blocks = [closed_records(model)]
+    for samples in later:
+        for i, q in samples:
+            model.sample(i, q)
+        model.epoch()
+        blocks.append(closed_records(model))
+    return blocks
+
+
+def closed_records(model):
+    closed = model.records_of_epoch(model.epoch_number - 1)
+    return [list(closed[(c, b)]) for c in range(CLUSTERS) for b in range(BEAMS)]
 
 
 def torn_aid(t, knots, samples1, samples0):
