@@ -132,19 +132,26 @@ for {set index 1} {$index < [llength $clusters]} {incr index} {
         set low [lindex $crossings 0 0]
         set high [lindex $crossings end 1]
 
-        # Place nearest the usual offset, 2 um clear of both cluster outlines
+        # Place nearest the usual offset, 2 um clear of both cluster outlines. A strap on a
+        # band strap of its own net need only stay inside the channel: in run top-18 the
+        # band's straps took 2890.88 to 2902.88 um of the 20 um channel 3, and the VSS one
+        # stood 1.12 um from the cluster outline. The cluster's TopMetal1 obstruction stops
+        # 2.7 um inside its west edge and 3.7 um inside its east edge.
         set preferred [expr {$channel_west + round($from * $dbu)}]
         set candidates [list $preferred]
+        set on_band {}
         foreach shape $taken {
             lassign $shape other x1 y1 x2 y2
             lappend candidates [expr {$x2 + $strap_space}] [expr {$x1 - $strap_space - $strap_width}]
             if {$other eq $net_name && $x2 - $x1 == $strap_width} {
                 lappend candidates $x1
+                lappend on_band $x1
             }
         }
         set left ""
         foreach candidate [lsort -integer -unique $candidates] {
-            if {$candidate < $channel_west + 2 * $dbu || $candidate + $strap_width > $channel_east - 2 * $dbu} continue
+            set clearance [expr {$candidate in $on_band ? 0 : 2 * $dbu}]
+            if {$candidate < $channel_west + $clearance || $candidate + $strap_width > $channel_east - $clearance} continue
             if {![strap_fits $net_name $candidate [expr {$candidate + $strap_width}] $low $high]} continue
             if {$left eq "" || abs($candidate - $preferred) < abs($left - $preferred)} {
                 set left $candidate
