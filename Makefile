@@ -65,6 +65,7 @@ KEY_repair_$(1) := $$(call key,$$(KEY_skew_$(1)),flow/repair.tcl $$(REPAIR_SHIFT
 KEY_groute_$(1) := $$(call key,$$(KEY_repair_$(1)),flow/global_route.tcl $$(wildcard flow/$(1)_pre_groute.tcl) flow/flow_limits.tcl flow/corners.tcl flow/rc.tcl flow/report.tcl $$(SDC_$(1)) $(COMMON))
 KEY_route_$(1) := $$(call key,$$(KEY_groute_$(1)),flow/detail_route.tcl flow/flow_limits.tcl flow/corners.tcl flow/rc.tcl $$(SDC_$(1)) $(COMMON))
 KEY_eco_$(1) := $$(call key,$$(KEY_route_$(1)),flow/eco.tcl flow/flow_limits.tcl flow/corners.tcl flow/rc.tcl $$(SDC_$(1)) $(COMMON))
+KEY_patch_$(1) := $$(call key,$$(KEY_eco_$(1)),flow/eco_patch.tcl flow/corners.tcl flow/rc.tcl $$(SDC_$(1)) $(COMMON))
 
 $$(call stamp,$(1),synth):
 	rm -f $(BUILD)/$(1)/stamps/synth.*
@@ -128,11 +129,22 @@ $$(call stamp,$(1),route): $$(call stamp,$(1),groute)
 	$$(call run_openroad,$(1),route,flow/detail_route.tcl)
 	touch $$@
 
-# The final database and its DEF and netlist come from the ECO stage on the routed one. The
+# The final database and its DEF and netlist come from the patch stage after the ECO. The
 # stage leaves them newer than its stamp, because a later touch would make sign-off's
 # parasitics look older than the layout to the own timing checks.
-$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v: $$(call stamp,$(1),eco)
+$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v: $$(call stamp,$(1),patch)
 	test -f $$@ && touch $$@
+
+# Drivers that the ECO left over their capacitance limit get a buffer on the routed database
+$$(call stamp,$(1),patch): $$(call stamp,$(1),eco)
+	rm -f $(BUILD)/$(1)/stamps/patch.* $(BUILD)/$(1)/patch.odb
+	$$(call run_openroad,$(1),patch,flow/eco_patch.tcl)
+	$$(call run_openroad,$(1),patch_final,flow/eco_patch.tcl,PATCH_STEP=final)
+	touch $$@
+	touch $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v
+
+patch-$(1): $$(call stamp,$(1),patch)
+.PHONY: patch-$(1)
 
 $$(call stamp,$(1),eco): $$(call stamp,$(1),route)
 	rm -f $(BUILD)/$(1)/stamps/eco.* $(BUILD)/$(1)/eco[123].odb
@@ -183,7 +195,7 @@ endef
 # cluster from its abstract.
 KEY_floorplan_beam_cluster = $(call key,$(KEY_synth_beam_cluster)$(KEY_synth_cpt_top),flow/floorplan.tcl flow/beam_cluster_floorplan.tcl $(SDC_beam_cluster) $(COMMON))
 FLOORPLAN_NEEDS_beam_cluster = $(call stamp,cpt_top,synth)
-KEY_abstract_beam_cluster = $(call key,$(KEY_eco_beam_cluster),flow/abstract.tcl $(SDC_beam_cluster) flow/kit.tcl)
+KEY_abstract_beam_cluster = $(call key,$(KEY_patch_beam_cluster),flow/abstract.tcl $(SDC_beam_cluster) flow/kit.tcl)
 KEY_floorplan_cpt_top = $(call key,$(KEY_synth_cpt_top)$(KEY_abstract_beam_cluster),flow/floorplan.tcl flow/cpt_top_floorplan.tcl $(SDC_cpt_top) $(COMMON))
 FLOORPLAN_NEEDS_cpt_top = $(call stamp,beam_cluster,abstract)
 
@@ -192,7 +204,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # CLUSTER ABSTRACT
 # One session a corner from the routed cluster, and the SDC is read without driving cells.
-$(call stamp,beam_cluster,abstract): $(call stamp,beam_cluster,eco)
+$(call stamp,beam_cluster,abstract): $(call stamp,beam_cluster,patch)
 	rm -f $(BUILD)/beam_cluster/stamps/abstract.*
 	for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
 	    CORNER=$$corner LEVEL=beam_cluster OUT=$(BUILD)/beam_cluster ODB=$(BUILD)/beam_cluster/final.odb SDC_FUNC=$(SDC_beam_cluster) \
