@@ -31,6 +31,8 @@ rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(
 # stage before it, so a stage is redone when the content of its inputs changes.
 key = $(shell cat $(2) | sha1sum | cut -c1-12 | sed 's/^/$(1)$(THREADS)/' | sha1sum | cut -c1-12)
 stamp = $(BUILD)/$(1)/stamps/$(2).$(KEY_$(2)_$(1))
+# A design file's bench list is left out of its key, so a new bench run rebuilds nothing
+design_key = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); d.pop("bench", None); print(json.dumps(d, sort_keys=True))' $(1) | sha1sum | cut -c1-12)
 
 COMMON := flow/kit.tcl flow/load.tcl
 SDC_beam_cluster := constraints/beam_cluster.func.sdc
@@ -50,7 +52,7 @@ define level_sources
 RTL_$(1) := $$(call rtl_files,$$(DESIGN_$(1)))
 # A level with its own shift-mode hold repair runs it after the functional repair
 REPAIR_SHIFT_$(1) := $$(if $$(wildcard flow/$(1)_repair_shift.tcl),flow/$(1)_repair_shift.tcl constraints/$(1).shift.sdc)
-KEY_synth_$(1) := $$(call key,$(1),$$(RTL_$(1)) $$(DESIGN_$(1)) flow/synth.tcl flow/abc.script flow/kit.tcl flow/$(1).tcl)
+KEY_synth_$(1) := $$(call key,$(1)$$(call design_key,$$(DESIGN_$(1))),$$(RTL_$(1)) flow/synth.tcl flow/abc.script flow/kit.tcl flow/$(1).tcl)
 endef
 
 define level_rules
