@@ -23,7 +23,10 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 adjust_rc -res_factor 1.0 -cc_factor 1.12 -gndc_factor 1.12
 write_spef $out/patch_slow.spef
+adjust_rc -res_factor 1.0 -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+write_spef $out/patch_fast.spef
 read_spef -corner slow $out/patch_slow.spef
+read_spef -corner fast $out/patch_fast.spef
 
 # CAPACITANCE LEFT BY THE ECO
 # The ECO's repair_design sizes against wire load models, not the extracted wires, so a
@@ -38,7 +41,26 @@ foreach line [split [exec cat $out/patch.capacitance.rpt] \n] {
     }
 }
 puts "patch: [llength $drivers] drivers over their capacitance limit"
-if {![llength $drivers]} {
+
+# HOLD LEFT BY THE ECO
+# The ECO's hold repair can stop short of its margin (RSZ-0064), and the reroute below moves
+# every wire: at run bc-15 the scan input of u_engine/code_phase[4] read +0.009 ns after the
+# ECO and -0.0002 ns at sign-off once this stage had rerouted. Each endpoint under 0.02 ns of
+# hold at fast that has 0.5 ns of setup or more gets a delay cell in front of it.
+# A search frees the paths of the one before, so each is read out before the next.
+set hold_ends {}
+foreach path [find_timing_paths -path_delay min -corner fast -slack_max 0.02 -group_path_count 1000 -endpoint_path_count 1] {
+    lappend hold_ends [list [get_property $path endpoint] [get_property $path slack]]
+}
+set hold_pins {}
+foreach end $hold_ends {
+    lassign $end pin hold
+    set setup [get_property [lindex [find_timing_paths -path_delay max -to $pin -group_path_count 1] 0] slack]
+    puts [format "patch: %s hold %.3f ns, setup %.3f ns" [get_full_name $pin] $hold $setup]
+    if {$setup < 0.5} continue
+    lappend hold_pins $pin
+}
+if {![llength $drivers] && ![llength $hold_pins]} {
     file copy -force $out/eco3.odb $out/patch.odb
     exit
 }
@@ -80,8 +102,17 @@ foreach name $drivers {
     incr added
 }
 
+foreach pin $hold_pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    set box [$iterm getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+        -location $location -buffer_name patch_hold -net_name patch_hold_net
+    incr added
+}
+
 # LEGALISATION
-# Only the new buffers move
+# Only the new cells move
 set locked {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $placed [$inst getName]]} continue
@@ -120,4 +151,4 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 global_connect
 write_db $out/patch.odb
-puts "patch: $added buffers added"
+puts "patch: $added cells added"
