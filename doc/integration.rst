@@ -10,18 +10,13 @@ top's timing and layout are built from them and a flat check of the chip needs t
 Status
 ------
 
-The layouts come from the ``make signoff`` of commit ``18f055a`` (README, Targets and
-results): the cluster is run bc-14, and the top is run top-17 on bc-14's views. The cluster
-is signed off (SIGNOFF PASS). The top meets setup and hold in every mode and corner and passes
-every check but sign-off's crossings check on the reset into the clusters, which the check
-cannot follow (SIGNOFF OPEN). Flat timing through the hierarchy and the skew schedule pass at
-both levels. Of the own checks, the top's band utilisation misses, at 56.3% against 56.0%. The
-open items are listed at the end.
+The layouts come from the ``make signoff`` of 2026-12-27 (README, Targets and results): the
+cluster is run bc-15, and the top is run top-18 on bc-15's views. Neither level is signed off.
+The cluster misses hold at fast by 0.0002 ns on one scan hop inside it. The top meets setup and hold in every mode and corner and gives SIGNOFF OPEN: every check passes but the crossings and mutant rows, which sign-off cannot decide, and the levels check, which reads the cluster's FAIL. The open
+items are listed at the end.
 
-The views were written again from bc-14 and top-17 with ``make views`` and read back with
-``make views-readback``. Unless a figure below names run bc-14 or top-17, it is one of the
-earlier runs it names, whose layouts the earlier views came from; those figures were not
-measured again.
+The views of bc-15 and top-18 were not written or read back. The figures below that name runs
+bc-14 and top-17, or earlier ones, come from those runs' layouts and were not measured again.
 
 Views
 -----
@@ -65,7 +60,7 @@ kit's revision.
 
 ``make views`` also writes the skew schedule and the hold-buffer report into ``build/views/``
 from the own timing checks, which read sign-off's parasitics, so it follows ``make signoff``.
-The copies of runs bc-14 and top-17 are *Pennywort-CPT skew schedule* and *Pennywort-CPT hold
+The copies of runs bc-15 and top-18 are *Pennywort-CPT skew schedule* and *Pennywort-CPT hold
 buffers*. ``make views-readback`` reads each view once: the LEFs into OpenROAD, the top's GDS
 with the cluster's in KLayout, and the top timed in OpenSTA with the cluster's models against
 flat timing of the same layout at every cluster pin (*Read-back of the hand-off views*).
@@ -567,13 +562,14 @@ one.
 Open items
 ----------
 
-The cluster is signed off; the top is not. The items below are listed in ``signoff/pending``
-with their figures, and the README gives the targets table.
+Neither level is signed off. The items below are listed in ``signoff/pending`` with their
+figures, and the README gives the targets table.
 
-* The top's band is at 56.3% utilisation against 56.0% (run top-17): its cells grew with the
-  shift hold repair's larger margin and the buffers of far clock leaves. A band sized for this
-  growth widens the top and changes the cluster's width, so both levels are built again
-  (*Runs bc-14 and top-17*).
+* The cluster misses hold at fast by 0.0002 ns on the scan input of ``u_engine/code_phase[4]``
+  (run bc-15). The patch stage after the ECO buffered the loop-state SRAM's ``A_DOUT[26]``,
+  which drove 112.1 fF against 64 fF, and its reroute moved that path (*Runs bc-15 and top-18*).
+* Sign-off's mutant check gives the top 25 of 30 against 26. None of the five survivors changes
+  a port value (the reasons are in ``signoff/pending``).
 * Sign-off cannot follow ``rst_core_n`` into the clusters; ``make check-reset-entry`` stands in
   and passes.
 * The top's placement was sensitive to the clusters' views: rebuilt on a cluster whose views

@@ -116,3 +116,17 @@ top-17,cpt_top,groute,-0.311,-0.727,0.078,0,not run,316264,flow estimate; the sh
 top-17,cpt_top,route,-0.108,,0.022,0,0,,flow extraction at the start of ECO round 1; 50 electrical violations
 top-17,cpt_top,eco,0.094,0,0.011,0,0,318433,sign-off whole run: SIGNOFF OPEN (28 passed; crossings open on the tool row); flow extraction at the starts of rounds 2 and 3: -0.062 and +0.094 ns; round 3 found nothing to trim and kept eco2.odb (cpt_top_top17.rst)
 top-17-trial-c,cpt_top,eco,0.091,0,0.032,0,,316644,trial in a copy: shift hold margin 0.03 ns with 0.07 ns more on the data ports; sign-off slack clocks electrical and routing pass; band utilisation 56.2% still over 56.0% (cpt_top_top17.rst)
+bc-15,beam_cluster,global_place,-0.422,-33.969,-0.574,not run,not run,847269,flow estimate; visit registers in the loop engine (7902c19); synthesis 781,842 um2 with scan twins (40,066 cells); die 946.56 x 2120.58 um
+bc-15,beam_cluster,place,0.057,0,-0.592,not run,not run,849206,flow estimate
+bc-15,beam_cluster,cts,-1.242,-95.235,-2.156,not run,not run,921055,flow estimate; registers at 2.137 ns mean; the skew stage first stopped on the history SRAM's early tap (cpt_top_top18.rst)
+bc-15,beam_cluster,skew,-0.878,-68.599,-0.343,not run,not run,921606,flow estimate; SRAM chains from the clock port at -0.824 and -0.842 ns
+bc-15,beam_cluster,repair,-0.341,-33.5,0.022,not run,not run,955837,flow estimate
+bc-15,beam_cluster,groute,-0.349,-40.808,0.030,0,not run,957568,flow estimate
+bc-15,beam_cluster,eco,0.155,,0.009,,,,flow extraction at the starts of rounds 1 to 3: -0.296 -0.356 +0.155 ns; round 3 found nothing to trim; sign-off then failed electrical on u_loopstate/u_macro/A_DOUT[26] at 112.1 fF against 64 (cpt_top_top18.rst)
+bc-15,beam_cluster,patch,0.119,0,-0.000174,0,0,962490,sign-off whole run: SIGNOFF FAIL (27 passed; failed: slack); the patch stage buffered u_loopstate/u_macro/A_DOUT[26] and rerouted every net; hold -0.000174 ns at fast on the scan input of u_engine/code_phase[4]; electrical passes; mutants 28 of 30 and 19 of 20 (cpt_top_top18.rst)
+top-18,cpt_top,global_place,-77.097,-66443.079,-0.537,not run,not run,253798,flow estimate with virtual repair; on bc-15's patched views; synthesis 243,876 um2 (14,150 cells); die 3866.40 x 2426.76 um
+top-18,cpt_top,place,0.040,0,-0.543,not run,not run,280557,flow estimate
+top-18,cpt_top,cts,-1.118,-58.654,-0.398,not run,not run,294506,flow estimate; 23 registers fed apart from their leaf
+top-18,cpt_top,repair,0.131,0,0.005,not run,not run,314989,flow estimate; shift hold then +0.095 ns with the 0.1 ns margin
+top-18,cpt_top,groute,0.117,0,0.031,0,not run,321031,flow estimate
+top-18,cpt_top,patch,0.282,0,0.053,0,0,322836,sign-off whole run: SIGNOFF OPEN (26 passed; open: mutants and crossings on their tool rows, levels on the cluster's hold miss); flow extraction at the starts of ECO rounds 1 to 3: +0.072 +0.258 +0.232 ns; the patch stage found no driver over its capacitance limit (cpt_top_top18.rst)
