@@ -137,11 +137,14 @@ $$(call stamp,$(1),route): $$(call stamp,$(1),groute)
 $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v: $$(call stamp,$(1),patch)
 	test -f $$@ && touch $$@
 
-# Drivers that the ECO left over their capacitance limit get a buffer on the routed database
+# Drivers left over their capacitance limit and endpoints left near hold get a cell on the
+# routed database, in rounds until a reroute leaves nothing to mend
 $$(call stamp,$(1),patch): $$(call stamp,$(1),eco)
-	rm -f $(BUILD)/$(1)/stamps/patch.* $(BUILD)/$(1)/patch.odb
-	$$(call run_openroad,$(1),patch,flow/eco_patch.tcl)
-	$$(call run_openroad,$(1),patch_final,flow/eco_patch.tcl,PATCH_STEP=final)
+	rm -f $(BUILD)/$(1)/stamps/patch.* $(BUILD)/$(1)/patch[123].odb
+	$$(call run_openroad,$(1),patch1,flow/eco_patch.tcl,PATCH_ROUND=1)
+	$$(call run_openroad,$(1),patch2,flow/eco_patch.tcl,PATCH_ROUND=2)
+	$$(call run_openroad,$(1),patch3,flow/eco_patch.tcl,PATCH_ROUND=3)
+	$$(call run_openroad,$(1),patch_final,flow/eco_patch.tcl,PATCH_ROUND=final)
 	touch $$@
 	touch $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v
 

@@ -1,24 +1,35 @@
 source $::env(FLOW_DIR)/corners.tcl
 
+# ROUNDS
+# The stage runs up to three rounds, each in a session of its own, on eco3.odb and then on
+# the round before. A round reads the layout with extracted parasitics, mends what it finds
+# and reroutes every net, which moves hold on paths that it did not touch: at run bc-15 one
+# scan hop read +0.009 ns after the ECO and -0.0002 ns at sign-off once this stage had
+# rerouted. So each reroute is judged again by the next round, and a round that finds
+# nothing copies its database unchanged. The final session writes the final database from
+# patch3.odb and then fails if hold, setup or capacitance misses remain.
+set patch_round $::env(PATCH_ROUND)
+
 # FINAL DATABASE
-# Written in a session of its own, since a database written after extraction lacks the
-# router's minimum-area patches.
-if {[info exists ::env(PATCH_STEP)] && $::env(PATCH_STEP) eq "final"} {
-    read_db $out/patch.odb
+# Written before extraction, since a database written after extraction lacks the router's
+# minimum-area patches.
+if {$patch_round eq "final"} {
+    read_db $out/patch3.odb
     write_db $out/final.odb
     write_def $out/final.def
     write_verilog $out/final.v
-    exit
 }
-
-read_db $out/eco3.odb
+set source_db [dict get {1 eco3.odb 2 patch1.odb 3 patch2.odb final patch3.odb} $patch_round]
+if {$patch_round ne "final"} {
+    read_db $out/$source_db
+}
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 source $::env(FLOW_DIR)/rc.tcl
 set block [ord::get_db_block]
 
 # EXTRACTED PARASITICS
-# Nominal rules, with capacitance scaled by 1.12 as sign-off does at its slow corner
+# Nominal rules, with capacitance scaled by 1.12 at slow and 0.88 at fast, as sign-off does
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 adjust_rc -res_factor 1.0 -cc_factor 1.12 -gndc_factor 1.12
@@ -27,29 +38,54 @@ adjust_rc -res_factor 1.0 -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.
 write_spef $out/patch_fast.spef
 read_spef -corner slow $out/patch_slow.spef
 read_spef -corner fast $out/patch_fast.spef
+set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "patch round %s on %s: setup %.4f ns, hold %.4f ns" $patch_round $source_db $setup_wns $hold_wns]
 
 # CAPACITANCE LEFT BY THE ECO
 # The ECO's repair_design sizes against wire load models, not the extracted wires, so a
 # driver on a long routed net can keep a load over its Liberty limit: at run bc-15 the
 # loop-state SRAM's A_DOUT[26] drove 112.1 fF against 64 fF at slow through all three
 # rounds. Each such driver gets an eight-drive buffer beside it for its whole net.
-report_check_types -max_capacitance -violators > $out/patch.capacitance.rpt
+report_check_types -max_capacitance -violators > $out/patch$patch_round.capacitance.rpt
 set drivers {}
-foreach line [split [exec cat $out/patch.capacitance.rpt] \n] {
+foreach line [split [exec cat $out/patch$patch_round.capacitance.rpt] \n] {
     if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line match pin]} {
         lappend drivers $pin
     }
 }
 puts "patch: [llength $drivers] drivers over their capacitance limit"
 
-# HOLD LEFT BY THE ECO
-# The ECO's hold repair can stop short of its margin (RSZ-0064), and the reroute below moves
-# every wire: at run bc-15 the scan input of u_engine/code_phase[4] read +0.009 ns after the
-# ECO and -0.0002 ns at sign-off once this stage had rerouted. Each endpoint under 0.02 ns of
-# hold at fast that has 0.5 ns of setup or more gets a delay cell in front of it.
+# CLOSING CHECK
+# Hold must keep 0.01 ns here, since this extraction read the scan hop of run bc-15 at
+# +0.0067 ns where sign-off read -0.0002 ns.
+set hold_floor 0.01
+if {$patch_round eq "final"} {
+    set faults {}
+    if {$setup_wns < 0} {
+        lappend faults [format "setup %.4f ns" $setup_wns]
+    }
+    if {$hold_wns < $hold_floor} {
+        lappend faults [format "hold %.4f ns" $hold_wns]
+    }
+    if {[llength $drivers]} {
+        lappend faults "[llength $drivers] drivers over their capacitance limit"
+    }
+    if {[llength $faults]} {
+        report_checks -path_delay min -group_path_count 5 -format end
+        error "patch: the final database misses [join $faults {, }]"
+    }
+    exit
+}
+
+# HOLD LEFT BY THE ECO OR BY A REROUTE
+# The ECO's hold repair can stop short of its margin (RSZ-0064). Each endpoint under 0.02 ns
+# of hold at fast after the ECO, or under the closing floor after a reroute here, that has
+# 0.5 ns of setup or more gets a delay cell in front of it.
 # A search frees the paths of the one before, so each is read out before the next.
+set hold_margin [expr {$patch_round == 1 ? 0.02 : $hold_floor}]
 set hold_ends {}
-foreach path [find_timing_paths -path_delay min -corner fast -slack_max 0.02 -group_path_count 1000 -endpoint_path_count 1] {
+foreach path [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1] {
     lappend hold_ends [list [get_property $path endpoint] [get_property $path slack]]
 }
 set hold_pins {}
@@ -57,11 +93,11 @@ foreach end $hold_ends {
     lassign $end pin hold
     set setup [get_property [lindex [find_timing_paths -path_delay max -to $pin -group_path_count 1] 0] slack]
     puts [format "patch: %s hold %.3f ns, setup %.3f ns" [get_full_name $pin] $hold $setup]
-    if {$setup < 0.5} continue
+    if {$setup < 0.5 || [sta::sta_to_db_pin $pin] eq "NULL"} continue
     lappend hold_pins $pin
 }
 if {![llength $drivers] && ![llength $hold_pins]} {
-    file copy -force $out/eco3.odb $out/patch.odb
+    file copy -force $out/$source_db $out/patch$patch_round.odb
     exit
 }
 remove_fillers
@@ -130,25 +166,25 @@ check_placement -verbose
 set congestion_options [dict create beam_cluster {-congestion_iterations 50} \
     cpt_top {-congestion_iterations 5 -allow_congestion}]
 global_route -end_incremental {*}[dict get $congestion_options $level] \
-    -congestion_report_file $out/patch.congestion.rpt
+    -congestion_report_file $out/patch$patch_round.congestion.rpt
 foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
 global_connect
-detailed_route -output_drc $out/patch.drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $out/patch$patch_round.drc.rpt -droute_end_iter 64 -verbose 1
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10 \
         {*}[dict get {beam_cluster {} cpt_top {-allow_congestion}} $level]
     global_connect
-    detailed_route -output_drc $out/patch.drc.rpt -droute_end_iter 64 -verbose 1
+    detailed_route -output_drc $out/patch$patch_round.drc.rpt -droute_end_iter 64 -verbose 1
 }
-check_antennas -report_file $out/patch.antenna.rpt
+check_antennas -report_file $out/patch$patch_round.antenna.rpt
 
 # FILL
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 global_connect
-write_db $out/patch.odb
+write_db $out/patch$patch_round.odb
 puts "patch: $added cells added"

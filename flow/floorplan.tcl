@@ -41,12 +41,12 @@ foreach inst [$block getInsts] {
 }
 
 # GROWTH AFTER SYNTHESIS
-# Scan, the clock tree and repair grew the cluster's cells by 23% from synthesis to the ECO
-# of run bc-8 (767,591 to 944,823 um2; 19% at bc-7, before register-free modules were
-# flattened), and the top's by 33% to the ECO of run top-17 (239,009 to 318,433 um2), so each
-# core is sized for 56% after growth. The top takes 1.34, which puts its band near 55.5% at
-# top-17's growth, inside the 55 to 56% that the floorplan check allows.
-set growth [dict create beam_cluster 1.23 cpt_top 1.34]
+# Scan, the clock tree and repair grew the cluster's cells by 23.1% from synthesis to the
+# patched layout of run bc-15 (781,842 to 962,490 um2), and the top's by 32% to top-18, so
+# each core is sized for 56% after growth. The top takes 1.34, which puts its band near 55.5%.
+# The cluster takes 1.234, the most that keeps it to 558 rows: one row more would leave the
+# top's band, under the top's frozen height, over 56%.
+set growth [dict create beam_cluster 1.234 cpt_top 1.34]
 set core_area [expr {($cell_area * [dict get $growth $level] + $macro_area) / $utilisation}]
 
 # OUTLINE
@@ -92,13 +92,21 @@ set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 
 # FROZEN OUTLINE
-# The outline fixed at RTL freeze is the largest die allowed. A smaller derived outline is kept.
+# The outline fixed at RTL freeze bounds each side. A derived side that is wider is cut back
+# to the frozen one, and the height then follows from the core area again.
 lassign $die_limit limit_width limit_height
-if {$die_width * $die_height > $limit_width * $limit_height} {
-    puts [format "derived die %.2f x %.2f um exceeds the frozen outline, which is used" $die_width $die_height]
+if {$die_width > $limit_width + 1e-6} {
+    puts [format "derived die width %.2f um exceeds the frozen %.2f um, which is used" $die_width $limit_width]
     set die_width $limit_width
-    set die_height $limit_height
     set core_width [expr {$die_width - 2 * $margin_x}]
+    if {$level eq "beam_cluster"} {
+        set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+        set die_height [expr {$core_height + 2 * $margin_y}]
+    }
+}
+if {$die_height > $limit_height + 1e-6} {
+    puts [format "derived die height %.2f um exceeds the frozen %.2f um, which is used" $die_height $limit_height]
+    set die_height $limit_height
     set core_height [expr {$die_height - 2 * $margin_y}]
 }
 initialize_floorplan -site $site \
