@@ -12,7 +12,7 @@ set keep_modules {prefix_adder*}
 # FLOORPLAN
 set utilisation 0.56
 set utilisation_target 0.56
-set core_margin 10.0
+set core_margin 7.0                      ;# two rows, so that the band keeps 283.5 um over 560-row clusters
 set die_limit {3870.24 2430.54}         ;# um, the outline frozen at RTL freeze
 set channel 20.0
 set macro_halo 10.0

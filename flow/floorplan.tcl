@@ -44,9 +44,9 @@ foreach inst [$block getInsts] {
 # Scan, the clock tree and repair grew the cluster's cells by 23.1% from synthesis to the
 # patched layout of run bc-15 (781,842 to 962,490 um2), and the top's by 32% to top-18, so
 # each core is sized for 56% after growth. The top takes 1.34, which puts its band near 55.5%.
-# The cluster takes 1.234, the most that keeps it to 558 rows: one row more would leave the
-# top's band, under the top's frozen height, over 56%.
-set growth [dict create beam_cluster 1.234 cpt_top 1.34]
+# The cluster takes 1.238, which gives it 560 rows at its frozen width, the most that its
+# frozen height holds.
+set growth [dict create beam_cluster 1.238 cpt_top 1.34]
 set core_area [expr {($cell_area * [dict get $growth $level] + $macro_area) / $utilisation}]
 
 # OUTLINE
