@@ -96,7 +96,44 @@ foreach end $hold_ends {
     if {$setup < 0.5 || [sta::sta_to_db_pin $pin] eq "NULL"} continue
     lappend hold_pins $pin
 }
-if {![llength $drivers] && ![llength $hold_pins]} {
+# SETUP LEFT BY THE ECO OR BY A REROUTE
+# Hold repair can put a delay cell on a stem that a long path also takes: at the first make
+# at bf918ae a 0.71 ns cell ahead of one scan hop left a correlator sum 0.093 ns short at slow.
+# Each delay cell on the worst path of an endpoint under 0.05 ns of setup takes the fastest
+# delay cell that keeps 0.03 ns of hold at fast on every path through it. The trials are
+# undone here and the choices made again once the incremental route has begun.
+set delay_masters {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1}
+set delay_cells {}
+foreach path [find_timing_paths -path_delay max -slack_max 0.05 -group_path_count 100 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell eq "" || [get_property $pin direction] ne "output"} continue
+        if {[get_property $cell ref_name] in $delay_masters && [get_full_name $cell] ni $delay_cells} {
+            lappend delay_cells [get_full_name $cell]
+        }
+    }
+}
+set resized [dict create]
+foreach name $delay_cells {
+    set cell [get_cells $name]
+    set original [get_property $cell ref_name]
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    set chosen $original
+    foreach master [lrange $delay_masters [expr {[lsearch $delay_masters $original] + 1}] end] {
+        replace_cell $cell $master
+        set hold [get_property [lindex [find_timing_paths -path_delay min -corner fast -through $output] 0] slack]
+        if {$hold < 0.03} break
+        set chosen $master
+    }
+    replace_cell $cell $original
+    puts [format "patch: %s on a setup path, %s kept as %s" $name $original $chosen]
+    if {$chosen ne $original} {
+        dict set resized $name $chosen
+    }
+}
+
+if {![llength $drivers] && ![llength $hold_pins] && ![dict size $resized]} {
     file copy -force $out/$source_db $out/patch$patch_round.odb
     exit
 }
@@ -135,6 +172,11 @@ foreach name $drivers {
     insert_buffer -buffer_cell sg13g2_buf_8 {*}$net_option -load_pins $loads \
         -location $location -buffer_name patch_buffer -net_name patch_net
     puts "patch: $name buffered for [llength $loads] loads"
+    incr added
+}
+
+dict for {name master} $resized {
+    replace_cell [get_cells $name] $master
     incr added
 }
 
@@ -187,4 +229,4 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 global_connect
 write_db $out/patch$patch_round.odb
-puts "patch: $added cells added"
+puts "patch: $added cells added or resized"
