@@ -832,7 +832,10 @@ clusters' north edge to the core's, halos included. The next floorplan applies t
 
 The locked limits now hold this outline as the largest die of each level (2,020,100 um2 for the
 cluster, 9,406,800 um2 for the top). The floorplan sizes each core from its own synthesis with
-the measured growth (23% for the cluster's cells, 34% for the top's) and keeps the frozen
-outline only where the derived one would be larger. With register-free modules flattened before
+the measured growth and cuts each side of the derived outline back to the frozen one. The top
+takes a growth of 1.34. The cluster's cells grew 1.231 times from synthesis to the patched
+layout of run bc-15, which left its 558-row core at 56.02%, so the cluster now takes 1.238: that
+gives 560 rows, 938.88 x 2,116.80 um, the frozen outline. The top's core margin is two rows
+(7.56 um), so that its band keeps 283.5 um over the taller clusters. With register-free modules flattened before
 mapping (run bc-7-syn1), the cluster synthesises to 767,591 um2 of cells and its derived die is
 926.40 x 2,075.22 um (1,922,482 um2, run bc-8).

@@ -130,3 +130,18 @@ top-18,cpt_top,cts,-1.118,-58.654,-0.398,not run,not run,294506,flow estimate; 2
 top-18,cpt_top,repair,0.131,0,0.005,not run,not run,314989,flow estimate; shift hold then +0.095 ns with the 0.1 ns margin
 top-18,cpt_top,groute,0.117,0,0.031,0,not run,321031,flow estimate
 top-18,cpt_top,patch,0.282,0,0.053,0,0,322836,sign-off whole run: SIGNOFF OPEN (26 passed; open: mutants and crossings on their tool rows, levels on the cluster's hold miss); flow extraction at the starts of ECO rounds 1 to 3: +0.072 +0.258 +0.232 ns; the patch stage found no driver over its capacitance limit (cpt_top_top18.rst)
+bc-16,beam_cluster,global_place,-1.044,-46.929,-0.554,not run,not run,847269,flow estimate; core sized for a growth of 1.238 (c379e93); synthesis 781,842 um2 with scan twins (40,066 cells); die 947.52 x 2131.92 um
+bc-16,beam_cluster,place,0.040,0,-0.547,not run,not run,849522,flow estimate
+bc-16,beam_cluster,cts,-1.298,-80.117,-2.220,not run,not run,921561,flow estimate
+bc-16,beam_cluster,skew,-1.291,-43.055,-0.339,not run,not run,921942,flow estimate; SRAM clocks -0.810 ns against -0.80 at slow
+bc-16,beam_cluster,repair,-0.273,-1.816,0.025,not run,not run,956156,flow estimate
+bc-16,beam_cluster,groute,-0.286,-2.229,0.027,0,not run,958061,flow estimate
+bc-16,beam_cluster,eco,-0.093,,0.024,,,,flow extraction at the starts of rounds 1 to 3: -0.316 -0.046 -0.093 ns; round 3 found nothing to trim (cpt_top_top19.rst)
+bc-16,beam_cluster,patch,0.233,0,0.0145,0,0,961538,sign-off whole run after the stale hold row was removed: SIGNOFF PASS (28 passed); patch round 1 trimmed g_lane[1].u_correlator/hold24984 from dlygate4sd3 to dlygate4sd2 (flow extraction -0.093 to +0.233 ns); rounds 2 and 3 found nothing (cpt_top_top19.rst)
+top-19,cpt_top,global_place,-76.991,-66549.075,-0.567,not run,not run,253798,flow estimate with virtual repair; on bc-16's views; synthesis 243,876 um2 (14,150 cells); core margin 7 um (c379e93); die 3864.48 x 2430.54 um
+top-19,cpt_top,place,0.041,0,-0.560,not run,not run,280615,flow estimate
+top-19,cpt_top,cts,-0.964,-48.053,-0.377,not run,not run,294971,flow estimate; 37 registers fed apart from their leaf
+top-19,cpt_top,skew,-0.959,-47.891,-0.499,not run,not run,294952,flow estimate
+top-19,cpt_top,repair,0.191,0,0.018,not run,not run,314535,flow estimate
+top-19,cpt_top,groute,0.176,0,0.086,0,not run,322423,flow estimate
+top-19,cpt_top,patch,0.047,0,0.0215,0,0,324449,sign-off whole run: SIGNOFF OPEN (27 passed; open: mutants and crossings on their tool rows); flow extraction at the starts of ECO rounds 1 to 3: +0.200 +0.084 +0.047 ns; the patch stage found nothing to mend; own skew schedule misses at slow by 0.004 ns (cpt_top_top19.rst)

@@ -11,61 +11,56 @@ clock, and the timebase port. There are 11 SRAMs: two in each cluster and three 
 
 ![cpt_top after routing, with its four beam clusters](runs/cpt_top_final.png)
 
-Neither level is signed off now. The RTL changed after both were signed or closed: each beam's
-visit by the loop engine, and each beam's aid in the interpolator, now takes the registers that
-it reads at several steps once and uses that copy, so a host write during a walk or a pass
-reaches a visit or an aid whole or not at all (commit `7902c19`; two bench runs test it). Both
-levels were then laid out again (runs bc-15 and top-18). The cluster gives SIGNOFF FAIL on one
-hold path at fast, short by 0.0002 ns, which the patch stage's reroute caused and which now
-stands in `signoff/pending` (a slack-only run with that row reads it as open; no whole run was made with it). The top (run top-18) meets setup and hold in every mode and corner and gives SIGNOFF OPEN: every check passes but three rows of `signoff/pending`, the crossings and mutant `tool:` rows and the levels check, which reads the cluster's FAIL. Of the project's own checks, the cluster's
-utilisation misses, at 56.02% against 56.0%; the top's band, which missed at top-17, passes at
-55.5%. Every open item is listed with its figure and cause in `signoff/pending`. The RTL is frozen at commit
-`d7930f6`; since then every clock gate is held open in reset (commit `38f8dcf`) and the visit
-and aid registers were added (commit `7902c19`), and equivalence passes on both levels.
+The cluster is signed off (SIGNOFF PASS, run bc-16). The top (run top-19, on bc-16's views)
+meets setup and hold in every mode and corner and gives SIGNOFF OPEN: every check passes but
+the crossings and mutant rows of `signoff/pending`, which sign-off cannot decide (`tool:` rows),
+so it is not signed off. Both levels were laid out from an empty build folder by the RTL and flow
+in this repository. The RTL is frozen at commit `d7930f6`; since then every clock gate is held
+open in reset (commit `38f8dcf`), and the loop engine and the interpolator take the registers
+that a beam's visit or aid reads once and use that copy, so a host write during a walk or a pass
+reaches a visit or an aid whole or not at all (commit `7902c19`). Equivalence passes on both
+levels. Every open item is listed with its figure and cause in `signoff/pending` or under Open
+items below.
 
 ## Targets and results
 
-The figures come from one `make -j2 signoff SIGNOFF_FLAGS=--record` on 2026-12-27 at eight
-threads, begun from an empty `build/` at `a5b1520` and carried on at `5bfb92a` and `54638e9`
-(`runs/cpt_top_top18.rst` gives its steps): run bc-15 for the cluster and run top-18 for the
-top, built on bc-15's views. The make ran with copies of `a5b1520`'s design files named on its
-command line, so that stages built before the two bench runs were added kept their keys; they
-differ from main's only in the bench list, and sign-off read main's. Main differs from that run
-in two flow files: the patch stage (`flow/eco_patch.tcl`) now also mends hold, and the
-synthesis key leaves the bench list out (`0751f47`), so a make at the head builds both levels
-again from synthesis; that was not run. Sign-off uses extracted parasitics, 5% derate, 220 ps
-setup uncertainty and the kit's own cell Liberty (`libs.ref`, revision 0.1.4), which the flow,
-the views and the own checks read too. The own checks ran on the same layouts with sign-off's
-parasitics.
+The figures come from one `make -j2 signoff SIGNOFF_FLAGS=--record` at eight threads, begun on
+2026-12-27 from an empty `build/` and carried on at `c379e93` and `6161fe5` (`runs/cpt_top_top19.rst`
+gives its steps): run bc-16 for the cluster and run top-19 for the top. Main's flow is the flow
+of that make. The cluster's sign-off in the make failed only on its stale pending row, and the
+whole sign-off of the cluster was run again once the row was removed (`5e2d654`), before the
+top's. Sign-off uses extracted parasitics, 5% derate, 220 ps setup uncertainty and the kit's own
+cell Liberty (`libs.ref`, revision 0.1.4), which the flow, the views and the own checks read too.
+The own checks ran on the same layouts with sign-off's parasitics.
 
-| target | limit | beam_cluster (bc-15) | cpt_top (top-18) | source |
+| target | limit | beam_cluster (bc-16) | cpt_top (top-19) | source |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | **FAIL** (27 passed; failed: slack, hold at fast); OPEN with its pending row | OPEN (26 passed; open: mutants and crossings, `tool:` rows, and levels, which follows the cluster) | signoff |
-| setup, all modes and corners | no violation | met (+0.119 ns at slow, func) | met (+0.282 ns at slow, func) | signoff slack |
-| hold, all modes and corners | no violation | **misses by 0.0002 ns at fast** (func -0.000174 ns, shift -0.000182 ns, one scan hop); +0.063 ns at typ | met (+0.053 ns at fast, func and shift) | signoff slack |
-| flat timing through the hierarchy | no violation | | met: func setup +0.119 ns at slow, hold +0.011 ns at fast; shift setup +4.116 ns, hold +0.011 ns | own check |
-| slew, capacitance, fanout | Liberty and kit limits | met after the patch stage (the ECO's database drove 112.1 fF against 64 fF at one SRAM pin) | met | signoff electrical |
-| clk_core insertion delay | 2.7 ns in a partition, 5.1 ns through the hierarchy | 2.650 ns at slow (mean 2.152) | 4.646 ns at slow through the hierarchy (mean 4.134, working target 4.3) | own check |
-| skew apart from scheduled offsets | 0.6 ns per domain | clk_core 0.407 ns at slow, 0.186 ns at fast | clk_core 0.597 ns at slow, 0.268 at fast; clk_adc 0.020, clk_host 0.264 ns | own check |
-| scheduled offsets | each pin within 100 ps of intent, at most 1.0 ns | pass at both corners: accumulator banks +0.509 ns mean (spread 0.165) against +0.50; SRAMs -0.805 and -0.828 ns against -0.80 | pass at slow: tables -0.831 and -0.833 ns, FIFO write clock -0.865 ns against -0.80, FIFO `B_CLK` -0.018 ns against 0 | own check, `doc/skew_schedule.rst` |
+| sign-off | SIGNOFF PASS | **PASS** (28 passed) | OPEN (27 passed; open: mutants and crossings, `tool:` rows) | signoff |
+| setup, all modes and corners | no violation | met (+0.233 ns at slow, func) | met (+0.047 ns at slow, func) | signoff slack |
+| hold, all modes and corners | no violation | met (+0.0145 ns at fast, func and shift) | met (+0.063 ns at fast in func, +0.0215 ns at fast in shift) | signoff slack |
+| flat timing through the hierarchy | no violation | | met: func setup +0.047 ns at slow, hold +0.020 ns at fast; shift setup +4.221 ns, hold +0.020 ns | own check |
+| slew, capacitance, fanout | Liberty and kit limits | met | met | signoff electrical |
+| clk_core insertion delay | 2.7 ns in a partition, 5.1 ns through the hierarchy | 2.671 ns at slow (mean 2.211) | 4.703 ns at slow through the hierarchy (mean 4.224, working target 4.3) | own check |
+| skew apart from scheduled offsets | 0.6 ns per domain | clk_core 0.468 ns at slow, 0.236 ns at fast | clk_core 0.524 ns at slow, 0.298 at fast; clk_adc 0.015, clk_host 0.209 ns | own check |
+| scheduled offsets | each pin within 100 ps of intent, at most 1.0 ns | pass at both corners: accumulator banks +0.475 ns mean (spread 0.131) against +0.50; SRAMs -0.846 and -0.806 ns against -0.80 | **misses at slow**: tables -0.855 and -0.901 ns, FIFO write clock -0.904 ns against -0.80, FIFO `B_CLK` +0.019 ns against 0; passes at fast | own check, `doc/skew_schedule.rst` |
 | port skew | 1.2 ns | pass | pass | signoff clocks |
-| hold buffers | under 8% of cell area | 1.83% | 1.75% | own check, `doc/hold_buffers.rst` |
-| utilisation | 56% | **misses: 56.0% (56.02) of the core** | 55.5% of the band | own check |
+| hold buffers | under 8% of cell area | 1.84% | 2.07% | own check, `doc/hold_buffers.rst` |
+| utilisation | 56% | 55.6% of the core | 55.6% of the band | own check |
 | plain channels between clusters | 20 um or less | | 20.0 um | own check |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no TopMetal2 | pass | own check |
-| static IR drop | 1.5% | 0.035% | 0.304% | signoff ir |
-| grid current density | technology LEF DC limits | worst Metal1 rail 15% of its limit | worst Metal1 rail 17% of its limit | own check |
+| static IR drop | 1.5% | 0.042% | 0.360% | signoff ir |
+| grid current density | technology LEF DC limits | worst Metal1 rail 14% of its limit | worst Metal1 rail 16% of its limit | own check |
 | DRC, LVS, antennas, routing | clean | clean | clean | signoff |
-| stricter antenna deck | ratio 220 may stand | not run on bc-15 (bc-14: two nets, 203.1 and 201.1) | not run on top-18 | `runs/antenna_strict.rst` |
+| stricter antenna deck | ratio 220 may stand | one net at 203.1 | not run on top-19 | `runs/cpt_top_top19.rst` |
 | gate-level simulation | bench passes | pass | pass | signoff gatesim |
 | crossings | every crossing listed and synchronised | pass | pass, except the reset into the cluster pins, which sign-off cannot follow (own check `check-reset-entry` passes) | signoff crossings |
 | scan shift through every chain | no mismatch | 4 chains pass | 20 chains pass | own check |
 | four-state reset run, clock gates open in reset | no unknown control output | | pass | own check |
-| power (workload) | recorded | 49.1 mW | 212.0 mW with the four clusters | signoff power |
+| power (workload) | recorded | 49.0 mW | 211.7 mW with the four clusters | signoff power |
 | throughput (`bench_cycles_per_sample`) | 4.0 cycles or less | 4.00 | 4.00 | signoff bench |
 | mutants, coverage | as locked | pass (mutants 28 of 30, 19 of 20 in control logic) | coverage passes; mutants 25 of 30 against 26, a `tool:` row | signoff |
-| cells | estimated 17,000 a cluster and 12,000 of the top's own, 80,000 placed; at most 51,000 and 36,000 | 40,057 logic cells, 54,623 placed | 14,129 logic cells of its own, 20,514 placed; 174,357 logic with the four clusters | signoff size |
-| die | at most 947.52 x 2,131.92 um and 3,870.24 x 2,430.54 um (frozen outline) | 946.56 x 2,120.58 um | 3,866.40 x 2,426.76 um | signoff goals |
+| cells | estimated 17,000 a cluster and 12,000 of the top's own, 80,000 placed; at most 51,000 and 36,000 | 40,057 logic cells, 54,667 placed | 14,129 logic cells of its own, 20,659 placed; 174,357 logic with the four clusters | signoff size |
+| die | at most 947.52 x 2,131.92 um and 3,870.24 x 2,430.54 um (frozen outline) | 947.52 x 2,131.92 um | 3,864.48 x 2,430.54 um | signoff goals |
 
 The cells are well above the specification's estimates; *Pennywort-CPT plan*, Correlator lanes
 and Measured at first synthesis, give the figures and the difference.
@@ -126,16 +121,16 @@ layer map are read, not copied).
 The rows of `signoff/pending` fail a check, each with its figure. The other items are
 weaknesses that trials, probes and read-backs found.
 
-- The cluster misses hold at fast by 0.0002 ns on one scan hop, into the scan input of
-  `u_engine/code_phase[4]` (run bc-15). The ECO's last round left it at +0.009 ns, and the
-  patch stage after the ECO, which buffered the loop-state SRAM's `A_DOUT[26]` over its
-  capacitance limit, rerouted every net and moved it. So the cluster is not signed off, and the
-  top's `levels` check fails with it. The patch stage on main also puts a delay cell ahead of
-  each endpoint under 0.02 ns of hold at fast; that was tried on a copy of bc-15's ECO database
-  (`runs/cpt_top_top18.rst`), not in a make.
-- The cluster's core is at 56.02% utilisation against 56.0% (own check `check-utilisation`, run
-  bc-15): its cells grew 1.231 times from synthesis against the 1.23 that sized the core. The
-  top's band, sized for a growth of 1.34, passes at 55.5%.
+- The top's skew schedule misses at slow (own check `check-skew-schedule`, run top-19): the
+  second dynamics table's `A_CLK` at -0.901 ns and the measurement FIFO's write clock at
+  -0.904 ns, against -0.80 ns with a window of 0.1 ns. The ECO's last trim read the same pins at
+  -0.809 and -0.812 ns, on the flow's extraction and against the mean of the top's own registers
+  and the cluster clock pins, where the own check counts every register flat through the
+  clusters; the 0.09 ns between the two readings was not measured further. All four offsets pass at fast, and the top meets setup and hold
+  in every mode and corner. The generated *Pennywort-CPT skew schedule* shows the miss.
+- Thin margins of runs bc-16 and top-19: the cluster's hold at fast is +0.0145 ns on a scan hop
+  into `u_engine/visit_gain2[6]`, its insertion delay 2.671 ns against 2.7 ns, and the top's
+  setup +0.047 ns at slow.
 - Sign-off's mutant check gives the top 25 of 30 against 26 (a `tool:` row). The RTL change
   for the register reads moved the draw, and none of the five survivors changes a port value
   (the reasons are in `signoff/pending`). The cluster passes with 28 of 30.
@@ -150,9 +145,6 @@ weaknesses that trials, probes and read-backs found.
   reset end together, so the rule that a side reset already asserted when the core reset ends
   sets no flag is not checked; and `reset_core`'s 940 samples after the reset cannot show a
   kept code rate of 0x40000000, since 940 x 2^30 wraps to 0.
-- The cluster's early SRAM clocks come from a buffer chain from the clock port, which reached
-  -0.824 and -0.842 ns against the -0.80 ns intent on placement estimates, with none of the
-  0.25 ns reserve that lets the ECO trim them (run bc-15).
 - Sign-off's crossings check cannot follow `rst_core_n` into the hardened clusters (a `tool:`
   row, tried again with `signoff` 1.6d on 2026-12-25, 2026-12-26 and 2026-12-27 and still so). The project's own
   `make check-reset-entry` stands in: it walks from each cluster's `rst_n` back to the port
@@ -165,5 +157,5 @@ weaknesses that trials, probes and read-backs found.
   shift-mode reset path (`runs/views_readback.rst`). Integration should time the chip flat
   through the clusters. The LEF and GDS read-backs pass.
 - The top's abstract obstructs TopMetal2 over the whole macro, and its supply straps on that
-  layer stop 10 um inside the west and east edges, so the chip's grid can reach them only at the
+  layer stop 7.2 um inside the west and east edges (run top-19), so the chip's grid can reach them only at the
   strap ends. This was not tried at chip level.
