@@ -11,12 +11,16 @@ Status
 ------
 
 The layouts come from the ``make signoff`` of 2026-12-27 (README, Targets and results): the
-cluster is run bc-15, and the top is run top-18 on bc-15's views. Neither level is signed off.
-The cluster misses hold at fast by 0.0002 ns on one scan hop inside it. The top meets setup and hold in every mode and corner and gives SIGNOFF OPEN: every check passes but the crossings and mutant rows, which sign-off cannot decide, and the levels check, which reads the cluster's FAIL. The open
-items are listed at the end.
+cluster is run bc-16, and the top is run top-19 on bc-16's views. The cluster is signed off. The
+top meets setup and hold in every mode and corner and gives SIGNOFF OPEN: every check passes but
+the crossings and mutant rows, which sign-off cannot decide. Of the project's own checks, the
+top's skew schedule misses at slow by 0.004 ns. The open items are listed at the end.
 
-The views of bc-15 and top-18 were not written or read back. The figures below that name runs
-bc-14 and top-17, or earlier ones, come from those runs' layouts and were not measured again.
+The views of bc-16 and top-19 were written and read back: the LEF and GDS read-backs pass, and
+the timing read-back fails, as on earlier views, because the cluster's model is optimistic at its
+pins. The figures below
+that name runs bc-14 and top-17, or earlier ones, come from those runs' layouts and were not
+measured again.
 
 Views
 -----
@@ -60,7 +64,7 @@ kit's revision.
 
 ``make views`` also writes the skew schedule and the hold-buffer report into ``build/views/``
 from the own timing checks, which read sign-off's parasitics, so it follows ``make signoff``.
-The copies of runs bc-15 and top-18 are *Pennywort-CPT skew schedule* and *Pennywort-CPT hold
+The copies of runs bc-16 and top-19 are *Pennywort-CPT skew schedule* and *Pennywort-CPT hold
 buffers*. ``make views-readback`` reads each view once: the LEFs into OpenROAD, the top's GDS
 with the cluster's in KLayout, and the top timed in OpenSTA with the cluster's models against
 flat timing of the same layout at every cluster pin (*Read-back of the hand-off views*).
@@ -101,11 +105,11 @@ Layout
      - signal pins
      - supply pins
    * - ``cpt_top``
-     - 3,833.76 x 2,407.86
+     - 3,864.48 x 2,430.54
      - Metal2 and Metal3, on the edges named in *Pennywort-CPT plan*, Pins
      - ``VDD``, ``VSS`` on TopMetal2
    * - ``beam_cluster``
-     - 938.40 x 2,105.46
+     - 947.52 x 2,131.92
      - Metal2, north edge
      - ``VDD``, ``VSS`` on TopMetal1
 
@@ -233,25 +237,25 @@ placement. The script fails on a database without a clock tree
      - mean latency at fast (ns)
    * - ``cpt_top``
      - ``clk_core``
-     - 4.081 (run top-17)
-     - 1.773 (run top-17)
+     - 4.117 (run top-19)
+     - 1.792 (run top-19)
    * - ``cpt_top``
      - ``clk_adc``
-     - 1.507 (run top-17)
-     - 0.648 (run top-17)
+     - 1.501 (run top-19)
+     - 0.644 (run top-19)
    * - ``cpt_top``
      - ``clk_host``
-     - 1.605 (run top-17)
-     - 0.708 (run top-17)
+     - 1.508 (run top-19)
+     - 0.663 (run top-19)
    * - ``beam_cluster``
      - ``clk_core``
-     - 2.176 (run bc-14)
-     - 0.922 (run bc-14)
+     - 2.212 (run bc-16)
+     - 0.933 (run bc-16)
 
 The top's tree balances its own registers to the clusters' registers, so the top's mean
 ``clk_core`` latency also stands for the cluster registers behind it. From the top's
-``clk_core`` port to the cluster registers, the insertion delay is 4.168 ns on average and
-4.699 ns at most at slow, and 1.807 ns and 2.012 ns at fast (own check, run top-17, sign-off's
+``clk_core`` port to the cluster registers, the insertion delay is 4.224 ns on average and
+4.703 ns at most at slow, and 1.822 ns and 2.038 ns at fast (own check, run top-19, sign-off's
 parasitics), against 5.1 ns. The chip's clock tree balances against these figures. The limits and the 4.3 ns
 working target at slow are in *Pennywort-CPT plan*, Insertion delay and skew.
 
@@ -552,6 +556,11 @@ connected. Its limit is a cumulative ratio of 200 (Ant.b), and a ratio up to 220
      - two in the cluster's cell, one of the top's own (``scan_in[16]``'s port buffer to a hold cell)
      - 203.1 and 201.1; 203.3
      - all may stand (*Strict antenna deck on top-9 and bc-7*, Runs bc-14 and top-17)
+   * - top-19 (top with bc-16's clusters)
+     - two in the cluster's cell, one of the top's own (the eight-drive buffer ``u_meas_packer/wire13931``
+       on ``meas_data[99]``)
+     - 203.1; 201.3 (Metal3 200.6)
+     - all may stand (*Runs bc-16 and top-19*)
 
 The same holds one level up, since the chip's tools see no gate area behind a ``cpt_top`` input
 pin. We recommend that the chip put a diode beside each ``cpt_top`` input pin that it drives over
@@ -562,12 +571,12 @@ one.
 Open items
 ----------
 
-Neither level is signed off. The items below are listed in ``signoff/pending`` with their
-figures, and the README gives the targets table.
+The cluster is signed off and the top is not. The items below are listed in
+``signoff/pending`` with their figures, and the README gives the targets table.
 
-* The cluster misses hold at fast by 0.0002 ns on the scan input of ``u_engine/code_phase[4]``
-  (run bc-15). The patch stage after the ECO buffered the loop-state SRAM's ``A_DOUT[26]``,
-  which drove 112.1 fF against 64 fF, and its reroute moved that path (*Runs bc-15 and top-18*).
+* The top's skew schedule misses at slow (run top-19): the second dynamics table's ``A_CLK``
+  at -0.901 ns and the measurement FIFO's write clock at -0.904 ns, against -0.80 ns with a
+  window of 0.1 ns. Both pass at fast (*Pennywort-CPT skew schedule*).
 * Sign-off's mutant check gives the top 25 of 30 against 26. None of the five survivors changes
   a port value (the reasons are in ``signoff/pending``).
 * Sign-off cannot follow ``rst_core_n`` into the clusters; ``make check-reset-entry`` stands in
@@ -578,11 +587,12 @@ figures, and the README gives the targets table.
   virtual, and met at placement on both sets of views (runs top-16-virtual and top-17). A
   cluster changed for the chip still means a new top (*Runs bc-13 and top-16*, *Runs bc-14 and
   top-17*).
-* ``clk_core`` skew passes at both levels and both corners (runs bc-14 and top-17): it spreads
-  0.414 ns in the cluster and 0.568 ns at the top at slow, against 0.6 ns.
-* The cluster's timing model of run bc-14 reads up to 0.409 ns of setup slack and 0.116 ns of
-  hold slack more than the flat layout at the cluster pins at slow (0.284 and 0.063 ns at
+* ``clk_core`` skew passes at both levels and both corners (runs bc-16 and top-19): it spreads
+  0.468 ns in the cluster and 0.524 ns at the top at slow, against 0.6 ns. Hold at fast is thin
+  in the cluster (+0.0145 ns on one scan hop), as is the top's setup at slow (+0.047 ns).
+* The cluster's timing model of run bc-16 reads up to 0.653 ns of setup slack and 0.140 ns of
+  hold slack more than the flat layout at the cluster pins at slow (0.501 and 0.072 ns at
   fast), and cannot carry the latency-free bounds (*Read-back of the hand-off views*). The chip
   should be timed flat through the clusters. The LEF and GDS read-backs pass.
-* The top's TopMetal2 supply straps stop 10 um inside the west and east edges, and its abstract
+* The top's TopMetal2 supply straps stop 7.2 um inside the west and east edges (run top-19), and its abstract
   obstructs TopMetal2 over the whole macro (see Power). The chip-level connection was not tried.

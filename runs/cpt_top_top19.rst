@@ -226,7 +226,51 @@ The ECO's round 3 read the second table's ``A_CLK`` at -0.809 ns and the FIFO's 
 -0.812 ns, on the flow's extraction and against the mean of the clock's unscheduled registers as
 the flow counts them: the top's own registers and the four cluster clock pins, as the skew stage
 reads them from sign-off's SDC procedures. The own check reads -0.901 and -0.904 ns against the
-mean of all 26,903 unscheduled registers timed flat through the clusters (4.136 ns). The 0.09 ns
-between the two readings was not measured further. The miss stands in ``signoff/pending``.
+mean of all 26,903 unscheduled registers timed flat through the clusters (4.136 ns). The top's
+own registers have a mean of 4.117 ns at slow (``make clock-latency-cpt_top`` on the views), so
+the references account for about 0.02 ns of the 0.09 ns. The rest lies in the pins' own
+arrivals. Timed with the cluster's timing model on ``final.odb``, in one OpenSTA session at slow
+each, the two pins arrive at 3.303 and 3.301 ns with the flow's extraction and again with
+sign-off's parasitics, while the own check's flat timing puts them about 0.07 ns earlier
+(-0.901 and -0.904 ns against 4.136 ns). Why the hierarchical timing moves the top's tree
+was not traced; the cluster model's ``clk_core`` pin capacitance (155.8 fF at slow) against the
+flat load is one place to look. The miss stands in ``signoff/pending``.
 
 The cluster's cells grew 1.230 times from synthesis, against the 1.238 that sized its core.
+
+Release bars
+~~~~~~~~~~~~
+
+``signoff run signoff/beam_cluster.toml -j 6 --release --out build/release/beam_cluster`` on
+the same build:
+
+.. code-block:: text
+
+   SIGNOFF PASS beam_cluster: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The top was not run with ``--release``: its two ``tool:`` rows are open, and an open item fails
+the release bars.
+
+Stricter antenna deck
+~~~~~~~~~~~~~~~~~~~~~
+
+The kit's antenna deck, made stricter by the recipe in ``signoff help closing`` (a diode counts
+only from the layer at which it joins the net), ran single-threaded in KLayout on copies of both
+final GDS files: 14 minutes and 2.7 GB for the cluster, 29 minutes and 3.3 GB for the top. The
+limit is a cumulative ratio of 200, and up to 220 may stand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - GDS
+     - markers
+     - cumulative ratio
+   * - beam_cluster (bc-16)
+     - one net, two gate polygons at (115.2, 90.7) and (117.3, 90.7) um, no diode
+     - 203.1 (Metal3 116.9, Metal4 73.9)
+   * - cpt_top (top-19)
+     - the same net in the cell ``beam_cluster``; one net of the top's own, the input of the
+       eight-drive buffer ``u_meas_packer/wire13931`` on ``meas_data[99]`` at (1,347, 2,159) um
+     - 203.1; 201.3 (Metal3 200.6)
+
+Both may stand.

@@ -289,3 +289,33 @@ The picture is that of bc-12 and top-15: the model is optimistic by up to 0.409 
 setup paths at slow (378 of 428 paths over the 0.05 ns margin) and up to 0.116 ns on hold paths
 (78 over), and by 0.8 to 2.1 ns on the latency-free bounds of the sample bus. The chip should be
 timed flat through the clusters. The failing case (``unchecked_pin``) failed as it must.
+
+Views of bc-16 and top-19
+-------------------------
+
+``make views-beam_cluster views-cpt_top`` wrote the views from runs bc-16 and top-19 in the build
+of their ``make signoff``, and the four read-back checks of ``make views-readback`` then ran one
+after the other on 2026-12-27, since ``make views`` stops at the skew schedule document, which
+fails on the top's miss. By check and kind, from ``build/views/boundary.MODE.CORNER.rpt``:
+
+.. code-block:: text
+
+   func, slow_1p08V_125C
+   setup bound      68 paths, hier-flat +1.802 to +2.076 ns, 68 over +0.050 ns
+   setup clocked   428 paths, hier-flat +0.008 to +0.653 ns, 360 over +0.050 ns
+   hold clocked    428 paths, hier-flat -0.504 to +0.140 ns, 96 over +0.050 ns
+   func, fast_1p32V_m40C
+   setup bound      68 paths, hier-flat +0.783 to +0.920 ns, 68 over +0.050 ns
+   setup clocked   428 paths, hier-flat -0.005 to +0.501 ns, 335 over +0.050 ns
+   hold clocked    428 paths, hier-flat -0.348 to +0.072 ns, 12 over +0.050 ns
+   shift, slow_1p08V_125C: setup bound 4 paths +5.646 to +5.719 ns (rst_n of each cluster);
+     clocked rows as in func, hold clocked 93 over
+   shift, fast_1p32V_m40C: setup bound 4 paths +2.300 to +2.308 ns; clocked rows as in func
+   VIEWS LEF PASS: 7 LEFs read, abstracts of beam_cluster and cpt_top
+   VIEWS GDS PASS: build/cpt_top/views/cpt_top.gds, every cell defined and filled, beam_cluster as in build/beam_cluster/views/beam_cluster.gds
+
+The model is now optimistic by up to 0.653 ns on clocked setup paths at slow (360 of 428 over
+the 0.05 ns margin) and up to 0.140 ns on hold paths (96 over), against 0.409 and 0.116 ns on
+bc-14's views, and by 0.8 to 2.1 ns on the latency-free bounds. The cause of the larger setup
+figure was not traced. The chip should be timed flat through the clusters. The failing case
+(``unchecked_pin``) failed as it must.

@@ -51,7 +51,7 @@ The own checks ran on the same layouts with sign-off's parasitics.
 | static IR drop | 1.5% | 0.042% | 0.360% | signoff ir |
 | grid current density | technology LEF DC limits | worst Metal1 rail 14% of its limit | worst Metal1 rail 16% of its limit | own check |
 | DRC, LVS, antennas, routing | clean | clean | clean | signoff |
-| stricter antenna deck | ratio 220 may stand | one net at 203.1 | not run on top-19 | `runs/cpt_top_top19.rst` |
+| stricter antenna deck | ratio 220 may stand | one net at 203.1 | the cluster's net in each copy, and one of the top's own at 201.3 | `runs/cpt_top_top19.rst` |
 | gate-level simulation | bench passes | pass | pass | signoff gatesim |
 | crossings | every crossing listed and synchronised | pass | pass, except the reset into the cluster pins, which sign-off cannot follow (own check `check-reset-entry` passes) | signoff crossings |
 | scan shift through every chain | no mismatch | 4 chains pass | 20 chains pass | own check |
@@ -67,10 +67,10 @@ and Measured at first synthesis, give the figures and the difference.
 
 ## Release bars
 
-`signoff run --release` was not run on bc-15 and top-18, since neither gives SIGNOFF PASS. On
-bc-14 and top-17 it gave SIGNOFF PASS for the cluster (29 passed) and SIGNOFF FAIL for the top
-on the crossings `tool:` row alone. No new release was cut; release 1.0 below stands
-(`runs/release.rst`).
+`signoff run signoff/beam_cluster.toml --release` on run bc-16 gave SIGNOFF PASS (29 passed),
+so the cluster meets the release bars. The top was not run with `--release`, since its two
+`tool:` rows are open and an open item fails the release bars. No new release was cut; release
+1.0 below stands (`runs/release.rst`).
 
 ## Release 1.0
 
@@ -90,7 +90,7 @@ timing the top with the cluster's model fails against flat timing (`runs/views_r
 
 | folder | contents |
 |---|---|
-| `doc/` | *Pennywort-CPT plan*, *Pennywort-CPT interface* (the specification), *Pennywort-CPT design review*, *Pennywort-CPT integration notes*, and the generated *Pennywort-CPT skew schedule* and *Pennywort-CPT hold buffers* of the make signoff at `54638e9` (runs bc-15 and top-18) |
+| `doc/` | *Pennywort-CPT plan*, *Pennywort-CPT interface* (the specification), *Pennywort-CPT design review*, *Pennywort-CPT integration notes*, and the generated *Pennywort-CPT skew schedule* and *Pennywort-CPT hold buffers* of runs bc-16 and top-19 |
 | `rtl/` | SystemVerilog, one module per file; SRAMs, clock gates and clock muxes behind wrappers |
 | `model/` | bit-exact Python reference model (`python3 -m model.cpt_model --selftest`) |
 | `tb/`, `tests/cases/` | self-checking top-level bench and its model-generated cases (`python3 tests/cases/gen_cases.py`) |
@@ -124,9 +124,12 @@ weaknesses that trials, probes and read-backs found.
 - The top's skew schedule misses at slow (own check `check-skew-schedule`, run top-19): the
   second dynamics table's `A_CLK` at -0.901 ns and the measurement FIFO's write clock at
   -0.904 ns, against -0.80 ns with a window of 0.1 ns. The ECO's last trim read the same pins at
-  -0.809 and -0.812 ns, on the flow's extraction and against the mean of the top's own registers
-  and the cluster clock pins, where the own check counts every register flat through the
-  clusters; the 0.09 ns between the two readings was not measured further. All four offsets pass at fast, and the top meets setup and hold
+  -0.809 and -0.812 ns. About 0.02 ns of the difference is the reference: the flow counts the
+  top's own registers (mean 4.117 ns at slow) and the cluster clock pins, the own check every
+  register flat through the clusters (4.136 ns). The rest, about 0.07 ns, is the pins' own arrival:
+  timed with the cluster's timing model, as the flow and sign-off do, they arrive at 3.303 and
+  3.301 ns at slow, and timed flat through the clusters about 0.07 ns earlier. Why the model
+  moves the top's tree was not traced. All four offsets pass at fast, and the top meets setup and hold
   in every mode and corner. The generated *Pennywort-CPT skew schedule* shows the miss.
 - Thin margins of runs bc-16 and top-19: the cluster's hold at fast is +0.0145 ns on a scan hop
   into `u_engine/visit_gain2[6]`, its insertion delay 2.671 ns against 2.7 ns, and the top's
@@ -150,12 +153,12 @@ weaknesses that trials, probes and read-backs found.
   `make check-reset-entry` stands in: it walks from each cluster's `rst_n` back to the port
   through buffers only and requires the cluster's own reset crossing to pass. So the top gives
   SIGNOFF OPEN, not PASS, and is not released.
-- Reading the views back (`make views-readback`) fails on timing: on bc-14's and top-17's
-  views, the cluster's timing model is more optimistic than the flat layout at the cluster pins
-  on clocked paths by up to 0.409 ns for setup and 0.116 ns for hold at slow (0.284 and
-  0.063 ns at fast), and it cannot carry the latency-free bounds of the sample bus or the
-  shift-mode reset path (`runs/views_readback.rst`). Integration should time the chip flat
-  through the clusters. The LEF and GDS read-backs pass.
+- Reading the views back fails on timing: on bc-16's and top-19's views, the cluster's timing
+  model is more optimistic than the flat layout at the cluster pins on clocked paths by up to
+  0.653 ns for setup and 0.140 ns for hold at slow (0.501 and 0.072 ns at fast), more than on
+  bc-14's views (0.409 and 0.116 ns), and it cannot carry the latency-free bounds of the sample
+  bus or the shift-mode reset path (`runs/views_readback.rst`). Integration should time the chip
+  flat through the clusters. The LEF and GDS read-backs pass.
 - The top's abstract obstructs TopMetal2 over the whole macro, and its supply straps on that
   layer stop 7.2 um inside the west and east edges (run top-19), so the chip's grid can reach them only at the
   strap ends. This was not tried at chip level.
