@@ -25,8 +25,8 @@ items below.
 ## Targets and results
 
 The figures come from one `make -j2 signoff SIGNOFF_FLAGS=--record` at eight threads, begun on
-2026-12-27 from an empty `build/` and carried on at `c379e93` and `6161fe5` (`runs/cpt_top_top19.rst`
-gives its steps): run bc-16 for the cluster and run top-19 for the top. Main's flow is the flow
+2026-12-27 from an empty `build/` at `bf918ae` and carried on at `c379e93` and `6161fe5`
+(`runs/cpt_top_top19.rst` gives its steps): run bc-16 for the cluster and run top-19 for the top. Main's flow is the flow
 of that make. The cluster's sign-off in the make failed only on its stale pending row, and the
 whole sign-off of the cluster was run again once the row was removed (`5e2d654`), before the
 top's. Sign-off uses extracted parasitics, 5% derate, 220 ps setup uncertainty and the kit's own
