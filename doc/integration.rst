@@ -18,9 +18,8 @@ top's skew schedule misses at slow by 0.004 ns. The open items are listed at the
 
 The views of bc-16 and top-19 were written and read back: the LEF and GDS read-backs pass, and
 the timing read-back fails, as on earlier views, because the cluster's model is optimistic at its
-pins. The figures below
-that name runs bc-14 and top-17, or earlier ones, come from those runs' layouts and were not
-measured again.
+pins. The figures below that name runs bc-14 and top-17, or earlier ones, come from those runs'
+layouts and were not measured again.
 
 Views
 -----
