@@ -232,9 +232,21 @@ the references account for about 0.02 ns of the 0.09 ns. The rest lies in the pi
 arrivals. Timed with the cluster's timing model on ``final.odb``, in one OpenSTA session at slow
 each, the two pins arrive at 3.303 and 3.301 ns with the flow's extraction and again with
 sign-off's parasitics, while the own check's flat timing puts them about 0.07 ns earlier
-(-0.901 and -0.904 ns against 4.136 ns). Why the hierarchical timing moves the top's tree
-was not traced; the cluster model's ``clk_core`` pin capacitance (155.8 fF at slow) against the
-flat load is one place to look. The miss stands in ``signoff/pending``.
+(-0.901 and -0.904 ns against 4.136 ns). Walking the chain back in both sessions (sign-off's parasitics) shows where
+the two part:
+
+.. code-block:: text
+
+   pin                                model    flat (ns, slow)
+   u_dyn_table1/skew_delay_313173/X   3.3031   3.2349
+   skew_tap_1/X                       2.5042   2.4367
+   clock_tap_u_cluster1_2/X           2.3473   2.3157
+   clock_tap_u_cluster1_1/X           2.1865   2.1864
+
+``clock_tap_u_cluster1_2`` drives both ``u_cluster1``'s ``clk_core`` pin and the first buffer of
+the SRAMs' skew chain. The cluster's model loads that pin with one lumped capacitance of
+155.8 fF, where flat timing sees the cluster's clock net through its resistance, which is the
+likely cause. No fix was tried. The miss stands in ``signoff/pending``.
 
 The cluster's cells grew 1.230 times from synthesis, against the 1.238 that sized its core.
 

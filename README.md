@@ -128,8 +128,10 @@ weaknesses that trials, probes and read-backs found.
   top's own registers (mean 4.117 ns at slow) and the cluster clock pins, the own check every
   register flat through the clusters (4.136 ns). The rest, about 0.07 ns, is the pins' own arrival:
   timed with the cluster's timing model, as the flow and sign-off do, they arrive at 3.303 and
-  3.301 ns at slow, and timed flat through the clusters about 0.07 ns earlier. Why the model
-  moves the top's tree was not traced. All four offsets pass at fast, and the top meets setup and hold
+  3.301 ns at slow, and timed flat through the clusters about 0.07 ns earlier. The difference starts on the net that
+  feeds both `u_cluster1`'s `clk_core` pin and the SRAMs' skew chain, so the model's lumped
+  155.8 fF on `clk_core`, where flat timing sees the cluster's clock net through its
+  resistance, is the likely cause. No fix was tried. All four offsets pass at fast, and the top meets setup and hold
   in every mode and corner. The generated *Pennywort-CPT skew schedule* shows the miss.
 - Thin margins of runs bc-16 and top-19: the cluster's hold at fast is +0.0145 ns on a scan hop
   into `u_engine/visit_gain2[6]`, its insertion delay 2.671 ns against 2.7 ns, and the top's
