@@ -131,12 +131,6 @@ $$(call stamp,$(1),route): $$(call stamp,$(1),groute)
 	$$(call run_openroad,$(1),route,flow/detail_route.tcl)
 	touch $$@
 
-# The final database and its DEF and netlist come from the patch stage after the ECO. The
-# stage leaves them newer than its stamp, because a later touch would make sign-off's
-# parasitics look older than the layout to the own timing checks.
-$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v: $$(call stamp,$(1),patch)
-	test -f $$@ && touch $$@
-
 # Drivers left over their capacitance limit and endpoints left near hold get a cell on the
 # routed database, in rounds until a reroute leaves nothing to mend
 $$(call stamp,$(1),patch): $$(call stamp,$(1),eco)
@@ -206,6 +200,35 @@ FLOORPLAN_NEEDS_cpt_top = $(call stamp,beam_cluster,abstract)
 
 $(foreach level,$(LEVELS),$(eval $(call level_sources,$(level))))
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# TOP SCHEDULE AGAINST FLAT TIMING
+# The top's SRAM clocks, set with the cluster's timing model, are brought to their intent as
+# the top timed flat through the clusters reads them (flow/cpt_top_schedule.tcl). Each round
+# runs the own skew schedule check on the flow's netlists and extraction of both levels.
+KEY_schedule_cpt_top := $(call key,$(KEY_patch_cpt_top),flow/cpt_top_schedule.tcl checks/timing/skew_schedule.tcl \
+    checks/timing/view.tcl checks/timing/schedule.tcl constraints/cpt_top.skew constraints/beam_cluster.skew \
+    flow/corners.tcl flow/rc.tcl $(SDC_cpt_top) $(COMMON))
+$(call stamp,cpt_top,schedule): $(call stamp,cpt_top,patch)
+	rm -f $(BUILD)/cpt_top/stamps/schedule.* $(BUILD)/cpt_top/schedule[12].odb
+	$(call run_openroad,cpt_top,schedule1,flow/cpt_top_schedule.tcl,SCHEDULE_ROUND=1)
+	$(call run_openroad,cpt_top,schedule2,flow/cpt_top_schedule.tcl,SCHEDULE_ROUND=2)
+	$(call run_openroad,cpt_top,schedule_final,flow/cpt_top_schedule.tcl,SCHEDULE_ROUND=final)
+	touch $@
+	touch $(BUILD)/cpt_top/final.odb $(BUILD)/cpt_top/final.def $(BUILD)/cpt_top/final.v
+
+schedule-cpt_top: $(call stamp,cpt_top,schedule)
+.PHONY: schedule-cpt_top
+
+# The final database and its DEF and netlist come from the patch stage after the ECO, and at
+# the top from the schedule stage after that. The stage leaves them newer than its stamp,
+# because a later touch would make sign-off's parasitics look older than the layout to the
+# own timing checks.
+define final_files
+$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v: $$(call stamp,$(1),$(2))
+	test -f $$@ && touch $$@
+endef
+$(eval $(call final_files,beam_cluster,patch))
+$(eval $(call final_files,cpt_top,schedule))
 
 # CLUSTER ABSTRACT
 # One session a corner from the routed cluster, and the SDC is read without driving cells.

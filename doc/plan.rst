@@ -274,7 +274,15 @@ The skew stage works on placement estimates, and routed offsets moved from them 
 0.17 ns (``u_dyn_table1``, run top-12). So the stage aims each early tap 0.25 ns ahead of its
 intent and makes up the rest with delay cells, and the ECO trims every offset on extracted
 parasitics: it resizes those cells one at a time while that brings the offset nearer its
-intent, and adds a delay cell beside a pin still more than 0.06 ns early. The
+intent, and adds a delay cell beside a pin still more than 0.06 ns early. At the top the ECO
+times the SRAM clocks with the cluster's timing model, which read two of them 0.09 ns later
+than the top timed flat through the clusters (run top-19: -0.809 against -0.901 ns). Their
+skew chains start on the net that also drives a cluster's ``clk_core`` pin, where the model
+puts the pin's load as one lumped capacitance. So a last stage at the top, after the patch
+rounds, times the top flat with the own skew schedule check, takes the difference from the
+model's reading as the model's error at each pin, and resizes the pin's delay cells against
+the intent less that error, keeping 0.05 ns of setup on the SRAM's read paths and 0.02 ns of
+hold at its inputs at fast. The
 schedule lists each offset's clock pin, the path it serves and its intended and achieved value at
 slow and at fast. Each achieved value must lie within 100 ps of its intent. The offsets are made
 of kit buffers, whose delay at fast is about 0.45 of that at slow (``sg13g2_buf_4``, 0.108 ns

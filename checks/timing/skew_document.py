@@ -291,7 +291,9 @@ def document(levels, runs, measured, pins_name):
     lines.append("")
     lines.append("The skew stage moves a few clock pins away from the balanced tree on purpose, on "
                  "placement estimates, and the ECO stage trims each offset on extracted parasitics by "
-                 "resizing or adding delay cells ahead of its pins. Each one "
+                 "resizing or adding delay cells ahead of its pins. At the top a last stage resizes the "
+                 "SRAM clocks' delay cells once more against the top timed flat through the clusters, "
+                 "since the cluster's timing model, with which the ECO times them, reads them late. Each one "
                  "serves a named path and has a written reason. An offset is the clock arrival at the pin "
                  "less the mean arrival of the unscheduled registers of the same clock, at the same corner, "
                  "and each arrival is the midpoint of the early and late rising arrivals. The arrivals are "
