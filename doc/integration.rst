@@ -11,12 +11,13 @@ Status
 ------
 
 The layouts come from the ``make signoff`` of 2026-12-27 (README, Targets and results): the
-cluster is run bc-16, and the top is run top-19 on bc-16's views. The cluster is signed off. The
-top meets setup and hold in every mode and corner and gives SIGNOFF OPEN: every check passes but
-the crossings and mutant rows, which sign-off cannot decide. Of the project's own checks, the
-top's skew schedule misses at slow by 0.004 ns. The open items are listed at the end.
+cluster is run bc-16, and the top is run top-20 on bc-16's views: top-19's layout with its
+SRAM clocks trimmed against the top timed flat by the top's schedule stage (*Run top-20*). The
+cluster is signed off. The top meets setup and hold in every mode and corner and gives SIGNOFF
+OPEN: every check passes but the crossings and mutant rows, which sign-off cannot decide. The
+project's own checks pass at both levels. The open items are listed at the end.
 
-The views of bc-16 and top-19 were written and read back: the LEF and GDS read-backs pass, and
+The views of bc-16 and top-20 were written and read back: the LEF and GDS read-backs pass, and
 the timing read-back fails, as on earlier views, because the cluster's model is optimistic at its
 pins. The figures below that name runs bc-14 and top-17, or earlier ones, come from those runs'
 layouts and were not measured again.
@@ -63,7 +64,7 @@ kit's revision.
 
 ``make views`` also writes the skew schedule and the hold-buffer report into ``build/views/``
 from the own timing checks, which read sign-off's parasitics, so it follows ``make signoff``.
-The copies of runs bc-16 and top-19 are *Pennywort-CPT skew schedule* and *Pennywort-CPT hold
+The copies of runs bc-16 and top-20 are *Pennywort-CPT skew schedule* and *Pennywort-CPT hold
 buffers*. ``make views-readback`` reads each view once: the LEFs into OpenROAD, the top's GDS
 with the cluster's in KLayout, and the top timed in OpenSTA with the cluster's models against
 flat timing of the same layout at every cluster pin (*Read-back of the hand-off views*).
@@ -236,16 +237,16 @@ placement. The script fails on a database without a clock tree
      - mean latency at fast (ns)
    * - ``cpt_top``
      - ``clk_core``
-     - 4.117 (run top-19)
-     - 1.792 (run top-19)
+     - 4.109 (run top-20)
+     - 1.791 (run top-20)
    * - ``cpt_top``
      - ``clk_adc``
-     - 1.501 (run top-19)
-     - 0.644 (run top-19)
+     - 1.506 (run top-20)
+     - 0.646 (run top-20)
    * - ``cpt_top``
      - ``clk_host``
-     - 1.508 (run top-19)
-     - 0.663 (run top-19)
+     - 1.507 (run top-20)
+     - 0.664 (run top-20)
    * - ``beam_cluster``
      - ``clk_core``
      - 2.212 (run bc-16)
@@ -253,8 +254,8 @@ placement. The script fails on a database without a clock tree
 
 The top's tree balances its own registers to the clusters' registers, so the top's mean
 ``clk_core`` latency also stands for the cluster registers behind it. From the top's
-``clk_core`` port to the cluster registers, the insertion delay is 4.224 ns on average and
-4.703 ns at most at slow, and 1.822 ns and 2.038 ns at fast (own check, run top-19, sign-off's
+``clk_core`` port to the cluster registers, the insertion delay is 4.212 ns on average and
+4.683 ns at most at slow, and 1.819 ns and 2.030 ns at fast (own check, run top-20, sign-off's
 parasitics), against 5.1 ns. The chip's clock tree balances against these figures. The limits and the 4.3 ns
 working target at slow are in *Pennywort-CPT plan*, Insertion delay and skew.
 
@@ -560,6 +561,12 @@ connected. Its limit is a cumulative ratio of 200 (Ant.b), and a ratio up to 220
        on ``meas_data[99]``)
      - 203.1; 201.3 (Metal3 200.6)
      - all may stand (*Runs bc-16 and top-19*)
+   * - top-20 (top-19 with its SRAM clocks trimmed and every net rerouted)
+     - two in the cluster's cell, one of the top's own (``meas_data[7]`` from ``u_cluster3`` to
+       ``u_meas_packer/_1047_``)
+     - 203.1; 643.1 (Metal3 639.7)
+     - the first may stand; the second is over 220: 721 um of Metal3 reach one gate, and the
+       router joined its diode through Metal4 (*Run top-20*, Stricter antenna deck)
 
 The same holds one level up, since the chip's tools see no gate area behind a ``cpt_top`` input
 pin. We recommend that the chip put a diode beside each ``cpt_top`` input pin that it drives over
@@ -573,9 +580,8 @@ Open items
 The cluster is signed off and the top is not. The items below are listed in
 ``signoff/pending`` with their figures, and the README gives the targets table.
 
-* The top's skew schedule misses at slow (run top-19): the second dynamics table's ``A_CLK``
-  at -0.901 ns and the measurement FIFO's write clock at -0.904 ns, against -0.80 ns with a
-  window of 0.1 ns. Both pass at fast (*Pennywort-CPT skew schedule*).
+* The stricter antenna deck reads 643.1 on the top's net from ``u_cluster3/meas_data[7]``
+  (run top-20), over the 220 that may stand. Sign-off's antenna check passes it.
 * Sign-off's mutant check gives the top 25 of 30 against 26. None of the five survivors changes
   a port value (the reasons are in ``signoff/pending``).
 * Sign-off cannot follow ``rst_core_n`` into the clusters; ``make check-reset-entry`` stands in
@@ -586,12 +592,18 @@ The cluster is signed off and the top is not. The items below are listed in
   virtual, and met at placement on both sets of views (runs top-16-virtual and top-17). A
   cluster changed for the chip still means a new top (*Runs bc-13 and top-16*, *Runs bc-14 and
   top-17*).
-* ``clk_core`` skew passes at both levels and both corners (runs bc-16 and top-19): it spreads
-  0.468 ns in the cluster and 0.524 ns at the top at slow, against 0.6 ns. Hold at fast is thin
-  in the cluster (+0.0145 ns on one scan hop), as is the top's setup at slow (+0.047 ns).
-* The cluster's timing model of run bc-16 reads up to 0.653 ns of setup slack and 0.140 ns of
-  hold slack more than the flat layout at the cluster pins at slow (0.501 and 0.072 ns at
-  fast), and cannot carry the latency-free bounds (*Read-back of the hand-off views*). The chip
+* ``clk_core`` skew passes at both levels and both corners (runs bc-16 and top-20): it spreads
+  0.468 ns in the cluster and 0.510 ns at the top at slow, against 0.6 ns. Hold at fast is thin
+  in the cluster (+0.0145 ns on one scan hop) and in the top's shift mode (+0.0121 ns on an ADC
+  input into the sample FIFO), as is the top's setup at slow (+0.040 ns).
+* The top's SRAM clocks are set against the top timed flat through the clusters, since the
+  cluster's timing model reads them about 0.09 ns late at slow: its clock pin's load sits on the
+  net that also starts their skew chains, as one lumped capacitance. A chip that times the top
+  with the cluster's model will read those offsets about 0.09 ns later than they are
+  (*Run top-20*).
+* The cluster's timing model of run bc-16 reads up to 0.674 ns of setup slack and 0.140 ns of
+  hold slack more than the flat layout at the cluster pins at slow (0.517 and 0.072 ns at
+  fast, top-20's views), and cannot carry the latency-free bounds (*Read-back of the hand-off views*). The chip
   should be timed flat through the clusters. The LEF and GDS read-backs pass.
-* The top's TopMetal2 supply straps stop 7.2 um inside the west and east edges (run top-19), and its abstract
+* The top's TopMetal2 supply straps stop 7.2 um inside the west and east edges (run top-20), and its abstract
   obstructs TopMetal2 over the whole macro (see Power). The chip-level connection was not tried.

@@ -145,3 +145,4 @@ top-19,cpt_top,skew,-0.959,-47.891,-0.499,not run,not run,294952,flow estimate
 top-19,cpt_top,repair,0.191,0,0.018,not run,not run,314535,flow estimate
 top-19,cpt_top,groute,0.176,0,0.086,0,not run,322423,flow estimate
 top-19,cpt_top,patch,0.047,0,0.0215,0,0,324449,sign-off whole run: SIGNOFF OPEN (27 passed; open: mutants and crossings on their tool rows); flow extraction at the starts of ECO rounds 1 to 3: +0.200 +0.084 +0.047 ns; the patch stage found nothing to mend; own skew schedule misses at slow by 0.004 ns (cpt_top_top19.rst)
+top-20,cpt_top,schedule,0.040,0,0.0121,0,0,324493,sign-off whole run: SIGNOFF OPEN (27 passed; open: mutants and crossings on their tool rows); top-19 patched database with its SRAM clocks trimmed against flat timing in two rounds (flow extraction at their starts: +0.047 and +0.052 ns setup); own checks all pass (cpt_top_top20.rst)

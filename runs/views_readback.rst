@@ -319,3 +319,32 @@ the 0.05 ns margin) and up to 0.140 ns on hold paths (96 over), against 0.409 an
 bc-14's views, and by 0.8 to 2.1 ns on the latency-free bounds. The cause of the larger setup
 figure was not traced. The chip should be timed flat through the clusters. The failing case
 (``unchecked_pin``) failed as it must.
+
+Views of bc-16 and top-20
+-------------------------
+
+``make views-beam_cluster views-cpt_top`` wrote the top's views from run top-20 in the build of
+its ``make signoff`` (the cluster's views of bc-16 stood), and the four read-back checks of
+``make views-readback`` then ran one after the other on 2026-12-27. By check and kind, from
+``build/views/boundary.MODE.CORNER.rpt``:
+
+.. code-block:: text
+
+   func, slow_1p08V_125C
+   setup bound      68 paths, hier-flat +1.802 to +2.090 ns, 68 over +0.050 ns
+   setup clocked   428 paths, hier-flat +0.008 to +0.674 ns, 361 over +0.050 ns
+   hold clocked    428 paths, hier-flat -0.522 to +0.140 ns, 96 over +0.050 ns
+   func, fast_1p32V_m40C
+   setup bound      68 paths, hier-flat +0.783 to +0.928 ns, 68 over +0.050 ns
+   setup clocked   428 paths, hier-flat -0.005 to +0.517 ns, 334 over +0.050 ns
+   hold clocked    428 paths, hier-flat -0.360 to +0.072 ns, 11 over +0.050 ns
+   shift, slow_1p08V_125C: setup bound 4 paths +5.647 to +5.711 ns; clocked setup as in func
+     (360 over), hold clocked 91 over
+   shift, fast_1p32V_m40C: setup bound 4 paths +2.300 to +2.305 ns; clocked rows as in func
+   VIEWS LEF PASS: 7 LEFs read, abstracts of beam_cluster and cpt_top
+   VIEWS GDS PASS: build/cpt_top/views/cpt_top.gds, every cell defined and filled, beam_cluster as in build/beam_cluster/views/beam_cluster.gds
+
+The picture is that of top-19: the model is optimistic by up to 0.674 ns on clocked setup paths
+at slow and 0.140 ns on hold paths, and by 0.8 to 2.1 ns on the latency-free bounds. The chip
+should be timed flat through the clusters. The failing case (``unchecked_pin``) failed as it
+must.

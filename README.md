@@ -11,11 +11,12 @@ clock, and the timebase port. There are 11 SRAMs: two in each cluster and three 
 
 ![cpt_top after routing, with its four beam clusters](runs/cpt_top_final.png)
 
-The cluster is signed off (SIGNOFF PASS, run bc-16). The top (run top-19, on bc-16's views)
+The cluster is signed off (SIGNOFF PASS, run bc-16). The top (run top-20, on bc-16's views)
 meets setup and hold in every mode and corner and gives SIGNOFF OPEN: every check passes but
 the crossings and mutant rows of `signoff/pending`, which sign-off cannot decide (`tool:` rows),
-so it is not signed off. Both levels were laid out from an empty build folder by the RTL and flow
-in this repository. The RTL is frozen at commit `d7930f6`; since then every clock gate is held
+so it is not signed off. The project's own checks pass at both levels. Both levels were laid out
+by the RTL and flow in this repository: from an empty build folder up to the patch stage, and
+the top's last stage, which trims its SRAM clocks against flat timing, on that build. The RTL is frozen at commit `d7930f6`; since then every clock gate is held
 open in reset (commit `38f8dcf`), and the loop engine and the interpolator take the registers
 that a beam's visit or aid reads once and use that copy, so a host write during a walk or a pass
 reaches a visit or an aid whole or not at all (commit `7902c19`). Equivalence passes on both
@@ -24,34 +25,37 @@ items below.
 
 ## Targets and results
 
-The figures come from one `make -j2 signoff SIGNOFF_FLAGS=--record` at eight threads, begun on
-2026-12-27 from an empty `build/` at `bf918ae` and carried on at `c379e93` and `6161fe5`
-(`runs/cpt_top_top19.rst` gives its steps): run bc-16 for the cluster and run top-19 for the top. Main's flow is the flow
-of that make. The cluster's sign-off in the make failed only on its stale pending row, and the
+The cluster's figures come from one `make -j2 signoff SIGNOFF_FLAGS=--record` at eight threads,
+begun on 2026-12-27 from an empty `build/` at `bf918ae` and carried on at `c379e93` and `6161fe5`
+(`runs/cpt_top_top19.rst` gives its steps): run bc-16. That make also built run top-19, which
+missed the top's own skew schedule check at slow. The top's figures come from a second
+`make -j2 signoff SIGNOFF_FLAGS=--record` at `88e2a92`, in a copy of that build folder, which ran
+only the new schedule stage, the top's GDS, its sign-off and the own checks: run top-20
+(`runs/cpt_top_top20.rst`). Main's flow is the flow of those makes. The cluster's sign-off in the make failed only on its stale pending row, and the
 whole sign-off of the cluster was run again once the row was removed (`5e2d654`), before the
 top's. Sign-off uses extracted parasitics, 5% derate, 220 ps setup uncertainty and the kit's own
 cell Liberty (`libs.ref`, revision 0.1.4), which the flow, the views and the own checks read too.
 The own checks ran on the same layouts with sign-off's parasitics.
 
-| target | limit | beam_cluster (bc-16) | cpt_top (top-19) | source |
+| target | limit | beam_cluster (bc-16) | cpt_top (top-20) | source |
 |---|---|---|---|---|
 | sign-off | SIGNOFF PASS | **PASS** (28 passed) | OPEN (27 passed; open: mutants and crossings, `tool:` rows) | signoff |
-| setup, all modes and corners | no violation | met (+0.233 ns at slow, func) | met (+0.047 ns at slow, func) | signoff slack |
-| hold, all modes and corners | no violation | met (+0.0145 ns at fast, func and shift) | met (+0.063 ns at fast in func, +0.0215 ns at fast in shift) | signoff slack |
-| flat timing through the hierarchy | no violation | | met: func setup +0.047 ns at slow, hold +0.020 ns at fast; shift setup +4.221 ns, hold +0.020 ns | own check |
+| setup, all modes and corners | no violation | met (+0.233 ns at slow, func) | met (+0.040 ns at slow, func) | signoff slack |
+| hold, all modes and corners | no violation | met (+0.0145 ns at fast, func and shift) | met (+0.029 ns at fast in func, +0.0121 ns at fast in shift) | signoff slack |
+| flat timing through the hierarchy | no violation | | met: func setup +0.040 ns at slow, hold +0.020 ns at fast; shift setup +4.204 ns, hold +0.020 ns | own check |
 | slew, capacitance, fanout | Liberty and kit limits | met | met | signoff electrical |
-| clk_core insertion delay | 2.7 ns in a partition, 5.1 ns through the hierarchy | 2.671 ns at slow (mean 2.211) | 4.703 ns at slow through the hierarchy (mean 4.224, working target 4.3) | own check |
-| skew apart from scheduled offsets | 0.6 ns per domain | clk_core 0.468 ns at slow, 0.236 ns at fast | clk_core 0.524 ns at slow, 0.298 at fast; clk_adc 0.015, clk_host 0.209 ns | own check |
-| scheduled offsets | each pin within 100 ps of intent, at most 1.0 ns | pass at both corners: accumulator banks +0.475 ns mean (spread 0.131) against +0.50; SRAMs -0.846 and -0.806 ns against -0.80 | **misses at slow**: tables -0.855 and -0.901 ns, FIFO write clock -0.904 ns against -0.80, FIFO `B_CLK` +0.019 ns against 0; passes at fast | own check, `doc/skew_schedule.rst` |
+| clk_core insertion delay | 2.7 ns in a partition, 5.1 ns through the hierarchy | 2.671 ns at slow (mean 2.211) | 4.683 ns at slow through the hierarchy (mean 4.212, working target 4.3) | own check |
+| skew apart from scheduled offsets | 0.6 ns per domain | clk_core 0.468 ns at slow, 0.236 ns at fast | clk_core 0.510 ns at slow, 0.285 at fast; clk_adc 0.016, clk_host 0.215 ns | own check |
+| scheduled offsets | each pin within 100 ps of intent, at most 1.0 ns | pass at both corners: accumulator banks +0.475 ns mean (spread 0.131) against +0.50; SRAMs -0.846 and -0.806 ns against -0.80 | pass at both corners: tables -0.771 and -0.776 ns, FIFO write clock -0.807 ns against -0.80, FIFO `B_CLK` +0.015 ns against 0 | own check, `doc/skew_schedule.rst` |
 | port skew | 1.2 ns | pass | pass | signoff clocks |
 | hold buffers | under 8% of cell area | 1.84% | 2.07% | own check, `doc/hold_buffers.rst` |
 | utilisation | 56% | 55.6% of the core | 55.6% of the band | own check |
 | plain channels between clusters | 20 um or less | | 20.0 um | own check |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no TopMetal2 | pass | own check |
-| static IR drop | 1.5% | 0.042% | 0.360% | signoff ir |
+| static IR drop | 1.5% | 0.042% | 0.361% | signoff ir |
 | grid current density | technology LEF DC limits | worst Metal1 rail 14% of its limit | worst Metal1 rail 16% of its limit | own check |
 | DRC, LVS, antennas, routing | clean | clean | clean | signoff |
-| stricter antenna deck | ratio 220 may stand | one net at 203.1 | the cluster's net in each copy, and one of the top's own at 201.3 | `runs/cpt_top_top19.rst` |
+| stricter antenna deck | ratio 220 may stand | one net at 203.1 | **misses**: the top's net from `u_cluster3/meas_data[7]` at 643.1 (721 um of Metal3 to one gate, its diode joined through Metal4); the cluster's net at 203.1 in each copy | `runs/cpt_top_top20.rst` |
 | gate-level simulation | bench passes | pass | pass | signoff gatesim |
 | crossings | every crossing listed and synchronised | pass | pass, except the reset into the cluster pins, which sign-off cannot follow (own check `check-reset-entry` passes) | signoff crossings |
 | scan shift through every chain | no mismatch | 4 chains pass | 20 chains pass | own check |
@@ -90,7 +94,7 @@ timing the top with the cluster's model fails against flat timing (`runs/views_r
 
 | folder | contents |
 |---|---|
-| `doc/` | *Pennywort-CPT plan*, *Pennywort-CPT interface* (the specification), *Pennywort-CPT design review*, *Pennywort-CPT integration notes*, and the generated *Pennywort-CPT skew schedule* and *Pennywort-CPT hold buffers* of runs bc-16 and top-19 |
+| `doc/` | *Pennywort-CPT plan*, *Pennywort-CPT interface* (the specification), *Pennywort-CPT design review*, *Pennywort-CPT integration notes*, and the generated *Pennywort-CPT skew schedule* and *Pennywort-CPT hold buffers* of runs bc-16 and top-20 |
 | `rtl/` | SystemVerilog, one module per file; SRAMs, clock gates and clock muxes behind wrappers |
 | `model/` | bit-exact Python reference model (`python3 -m model.cpt_model --selftest`) |
 | `tb/`, `tests/cases/` | self-checking top-level bench and its model-generated cases (`python3 tests/cases/gen_cases.py`) |
@@ -121,21 +125,22 @@ layer map are read, not copied).
 The rows of `signoff/pending` fail a check, each with its figure. The other items are
 weaknesses that trials, probes and read-backs found.
 
-- The top's skew schedule misses at slow (own check `check-skew-schedule`, run top-19): the
-  second dynamics table's `A_CLK` at -0.901 ns and the measurement FIFO's write clock at
-  -0.904 ns, against -0.80 ns with a window of 0.1 ns. The ECO's last trim read the same pins at
-  -0.809 and -0.812 ns. About 0.02 ns of the difference is the reference: the flow counts the
-  top's own registers (mean 4.117 ns at slow) and the cluster clock pins, the own check every
-  register flat through the clusters (4.136 ns). The rest, about 0.07 ns, is the pins' own arrival:
-  timed with the cluster's timing model, as the flow and sign-off do, they arrive at 3.303 and
-  3.301 ns at slow, and timed flat through the clusters about 0.07 ns earlier. The difference starts on the net that
-  feeds both `u_cluster1`'s `clk_core` pin and the SRAMs' skew chain, so the model's lumped
-  155.8 fF on `clk_core`, where flat timing sees the cluster's clock net through its
-  resistance, is the likely cause. No fix was tried. All four offsets pass at fast, and the top meets setup and hold
-  in every mode and corner. The generated *Pennywort-CPT skew schedule* shows the miss.
-- Thin margins of runs bc-16 and top-19: the cluster's hold at fast is +0.0145 ns on a scan hop
-  into `u_engine/visit_gain2[6]`, its insertion delay 2.671 ns against 2.7 ns, and the top's
-  setup +0.047 ns at slow.
+- The kit's antenna deck made stricter by the recipe in `signoff help closing` reads 643.1 on
+  the top's net from `u_cluster3/meas_data[7]` to `u_meas_packer/_1047_` (run top-20), over the
+  220 that may stand: 721 um of Metal3 reach one gate, and the router joined its diode through
+  Metal4. Sign-off's antenna check and the flow's pass it, since the cluster's abstract gives
+  each output pin its driver's diffusion area, which they count on every layer. The deck did
+  not flag the net at top-19; the schedule stage rerouted every net.
+- The top's SRAM clocks are set against the top timed flat through the clusters (schedule
+  stage, run top-20). Timed with the cluster's timing model, as the ECO and a chip using the
+  views would, they read about 0.09 ns later than flat at slow: the model puts the cluster's
+  `clk_core` pin load on the tap net that also starts their skew chains as one lumped 155.8 fF,
+  where flat timing sees the cluster's clock net through its resistance (`runs/cpt_top_top19.rst`,
+  `runs/cpt_top_top20.rst`).
+- Thin margins of runs bc-16 and top-20: the cluster's hold at fast is +0.0145 ns on a scan hop
+  into `u_engine/visit_gain2[6]`, its insertion delay 2.671 ns against 2.7 ns, the top's setup
+  +0.040 ns at slow, and the top's shift hold at fast +0.0121 ns on an ADC input into the sample
+  FIFO (`adc_i[6]`), which the schedule stage's reroute moved from +0.0215 ns.
 - Sign-off's mutant check gives the top 25 of 30 against 26 (a `tool:` row). The RTL change
   for the register reads moved the draw, and none of the five survivors changes a port value
   (the reasons are in `signoff/pending`). The cluster passes with 28 of 30.
@@ -155,12 +160,12 @@ weaknesses that trials, probes and read-backs found.
   `make check-reset-entry` stands in: it walks from each cluster's `rst_n` back to the port
   through buffers only and requires the cluster's own reset crossing to pass. So the top gives
   SIGNOFF OPEN, not PASS, and is not released.
-- Reading the views back fails on timing: on bc-16's and top-19's views, the cluster's timing
+- Reading the views back fails on timing: on bc-16's and top-20's views, the cluster's timing
   model is more optimistic than the flat layout at the cluster pins on clocked paths by up to
-  0.653 ns for setup and 0.140 ns for hold at slow (0.501 and 0.072 ns at fast), more than on
+  0.674 ns for setup and 0.140 ns for hold at slow (0.517 and 0.072 ns at fast), more than on
   bc-14's views (0.409 and 0.116 ns), and it cannot carry the latency-free bounds of the sample
   bus or the shift-mode reset path (`runs/views_readback.rst`). Integration should time the chip
   flat through the clusters. The LEF and GDS read-backs pass.
 - The top's abstract obstructs TopMetal2 over the whole macro, and its supply straps on that
-  layer stop 7.2 um inside the west and east edges (run top-19), so the chip's grid can reach them only at the
+  layer stop 7.2 um inside the west and east edges (run top-20), so the chip's grid can reach them only at the
   strap ends. This was not tried at chip level.
