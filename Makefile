@@ -201,14 +201,28 @@ FLOORPLAN_NEEDS_cpt_top = $(call stamp,beam_cluster,abstract)
 $(foreach level,$(LEVELS),$(eval $(call level_sources,$(level))))
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
+# TOP: BUFFERS AT THE CLUSTERS' OUTPUTS
+# Each cluster output net that runs far on Metal2 or Metal3 gets a buffer beside the pin,
+# since the flow's antenna check counts the cluster's driver on every layer and the layout
+# does not (flow/cpt_top_block_outputs.tcl).
+KEY_block_outputs_cpt_top := $(call key,$(KEY_patch_cpt_top),flow/cpt_top_block_outputs.tcl flow/layer_lengths.py \
+    flow/corners.tcl flow/rc.tcl $(SDC_cpt_top) $(COMMON))
+$(call stamp,cpt_top,block_outputs): $(call stamp,cpt_top,patch)
+	rm -f $(BUILD)/cpt_top/stamps/block_outputs.* $(BUILD)/cpt_top/block_outputs.odb
+	$(call run_openroad,cpt_top,block_outputs,flow/cpt_top_block_outputs.tcl)
+	touch $@
+
+block_outputs-cpt_top: $(call stamp,cpt_top,block_outputs)
+.PHONY: block_outputs-cpt_top
+
 # TOP SCHEDULE AGAINST FLAT TIMING
 # The top's SRAM clocks, set with the cluster's timing model, are brought to their intent as
 # the top timed flat through the clusters reads them (flow/cpt_top_schedule.tcl). Each round
 # runs the own skew schedule check on the flow's netlists and extraction of both levels.
-KEY_schedule_cpt_top := $(call key,$(KEY_patch_cpt_top),flow/cpt_top_schedule.tcl checks/timing/skew_schedule.tcl \
+KEY_schedule_cpt_top := $(call key,$(KEY_block_outputs_cpt_top),flow/cpt_top_schedule.tcl checks/timing/skew_schedule.tcl \
     checks/timing/view.tcl checks/timing/schedule.tcl constraints/cpt_top.skew constraints/beam_cluster.skew \
     flow/corners.tcl flow/rc.tcl $(SDC_cpt_top) $(COMMON))
-$(call stamp,cpt_top,schedule): $(call stamp,cpt_top,patch)
+$(call stamp,cpt_top,schedule): $(call stamp,cpt_top,block_outputs)
 	rm -f $(BUILD)/cpt_top/stamps/schedule.* $(BUILD)/cpt_top/schedule[12].odb
 	$(call run_openroad,cpt_top,schedule1,flow/cpt_top_schedule.tcl,SCHEDULE_ROUND=1)
 	$(call run_openroad,cpt_top,schedule2,flow/cpt_top_schedule.tcl,SCHEDULE_ROUND=2)

@@ -14,7 +14,7 @@ source $::env(FLOW_DIR)/corners.tcl
 # and the four cluster clock pins, flat timing every unscheduled register through the
 # clusters.
 #
-# So this stage, after the patch rounds, brings each of the top's scheduled pins to its
+# So this stage, after the patch rounds and the buffers at the clusters' outputs, brings each of the top's scheduled pins to its
 # intent as flat timing reads it. Each round extracts its database, times the top flat with
 # the own skew schedule check (checks/timing/skew_schedule.tcl, on the flow's netlists and
 # extraction of both levels, at slow), and takes the difference from the model's reading of
@@ -26,7 +26,7 @@ source $::env(FLOW_DIR)/corners.tcl
 # writes the final database from the second round and fails on a pin more than 0.08 ns from
 # its intent flat (the own check allows 0.1 ns), or on the patch stage's closing faults.
 set schedule_round $::env(SCHEDULE_ROUND)
-set source_db [dict get {1 patch3.odb 2 schedule1.odb final schedule2.odb} $schedule_round]
+set source_db [dict get {1 block_outputs.odb 2 schedule1.odb final schedule2.odb} $schedule_round]
 set aim 0.03
 # The flow's extraction reads hold at fast about 0.007 ns more optimistic than sign-off
 set hold_keep 0.02

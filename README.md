@@ -31,7 +31,7 @@ begun on 2026-12-27 from an empty `build/` at `bf918ae` and carried on at `c379e
 missed the top's own skew schedule check at slow. The top's figures come from a second
 `make -j2 signoff SIGNOFF_FLAGS=--record` at `88e2a92`, in a copy of that build folder, which ran
 only the new schedule stage, the top's GDS, its sign-off and the own checks: run top-20
-(`runs/cpt_top_top20.rst`). Main's flow is the flow of those makes. The cluster's sign-off in the make failed only on its stale pending row, and the
+(`runs/cpt_top_top20.rst`). Main's flow since adds the top's block_outputs stage ahead of the schedule stage (buffers beside the cluster pins of long output nets, for the stricter antenna deck's miss below), which no sign-off has judged yet. The cluster's sign-off in the make failed only on its stale pending row, and the
 whole sign-off of the cluster was run again once the row was removed (`5e2d654`), before the
 top's. Sign-off uses extracted parasitics, 5% derate, 220 ps setup uncertainty and the kit's own
 cell Liberty (`libs.ref`, revision 0.1.4), which the flow, the views and the own checks read too.
@@ -116,7 +116,7 @@ layer map are read, not copied).
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants at both levels, the cluster through global placement with the flow checks, the floorplan check and its failing case, sign-off's early checks at both levels, the four-state run and the clock-gate reset check, each with its failing case |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`; `-j2` signs the cluster off while the top is built), then the own checks (`own-checks-timing`, `own-checks-geometry`, `scan-shift`, `four-state`, `gate-reset`, `check-reset-entry`, their failing cases, and the skew schedule and hold-buffer reports); it fails at the end if any step failed |
 | `make views`, `make views-readback` | the hand-off views of both levels in `build/LEVEL/views/` and the reports in `build/views/` (after `make signoff`, whose parasitics the reports read), then each view read back with OpenSTA, OpenROAD and KLayout |
-| `make STAGE-LEVEL` | one stage: synth, floorplan, scan, pdn, tap, gplace, place, cts, skew, repair, groute, route, eco, patch, and at the top schedule (its SRAM clocks trimmed against the top timed flat); a stage reruns when the content of its inputs changes |
+| `make STAGE-LEVEL` | one stage: synth, floorplan, scan, pdn, tap, gplace, place, cts, skew, repair, groute, route, eco, patch, and at the top block_outputs (buffers on long cluster output nets) and schedule (its SRAM clocks trimmed against the top timed flat); a stage reruns when the content of its inputs changes |
 
 `build/` holds every generated file; it can be a link to a cache folder.
 
