@@ -14,9 +14,14 @@ source $::env(FLOW_DIR)/corners.tcl
 #
 # So each net that a cluster output drives and that runs more than 150 um on Metal2 or on
 # Metal3 gets a buffer beside the cluster's pin, which takes every load of the net. The long
-# wire is then driven from a cell's output at Metal1, and the buffer's own input sees only the
-# few microns to the pin. 150 um of a 0.2 um wire over the 0.22 um2 of one small gate input
-# is a ratio of about 136. The buffers are legalised with every other cell locked, and every
+# wire is then driven from a cell's output at Metal1. 150 um of a 0.2 um wire over the
+# 0.22 um2 of one small gate input is a ratio of about 136. The buffer's own input sees the
+# few microns to the pin and the cluster's wiring behind it, which at the output pins climbs
+# to Metal4 and joins its driver only at Metal5: a first run with buffers alone (top-21) put
+# 38 gates beside the clusters' output pins over 200 on the stricter deck (up to 912.8 at
+# Metal4; the one traced, on u_cluster3/meas_data[4], is a new buffer's input), since the
+# diodes stayed on the far side. So each buffer gets a diode of its own on its input net,
+# placed beside it. Buffers and diodes are legalised with every other cell locked, and every
 # net is rerouted, as in the patch rounds.
 set reach 150.0
 read_db $out/patch3.odb
@@ -83,6 +88,11 @@ set_global_routing_layer_adjustment Metal4-$max_layer 0.1
 set_routing_layers -signal $min_layer-$max_layer -clock Metal3-$max_layer
 global_route -start_incremental
 
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diode_pin [lindex [lmap mterm [$diode_master getMTerms] {
+    expr {[$mterm getSigType] eq "SIGNAL" ? [$mterm getName] : [continue]}
+}] 0]
+set diodes 0
 foreach entry $long_nets {
     lassign $entry iterm net longest
     set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -100,11 +110,15 @@ foreach entry $long_nets {
     set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
     insert_buffer -buffer_cell sg13g2_buf_4 -net $sta_net -load_pins $loads \
         -location $location -buffer_name block_output_buffer -net_name block_output_net
+    set diode [odb::dbInst_create $block $diode_master "block_output_diode_[incr diodes]"]
+    $diode setLocation [expr {round([lindex $location 0] * $dbu)}] [expr {round([lindex $location 1] * $dbu)}]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm $diode_pin] connect $net
     puts [format "block outputs: %s buffered, %.0f um on one layer, %d loads" $pin_name $longest [llength $loads]]
 }
 
 # LEGALISATION
-# Only the new buffers move
+# Only the new buffers and diodes move
 set locked {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $placed [$inst getName]]} continue
