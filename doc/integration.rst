@@ -11,13 +11,14 @@ Status
 ------
 
 The layouts come from the ``make signoff`` of 2026-12-27 (README, Targets and results): the
-cluster is run bc-16, and the top is run top-20 on bc-16's views: top-19's layout with its
-SRAM clocks trimmed against the top timed flat by the top's schedule stage (*Run top-20*). The
-cluster is signed off. The top meets setup and hold in every mode and corner and gives SIGNOFF
-OPEN: every check passes but the crossings and mutant rows, which sign-off cannot decide. The
-project's own checks pass at both levels. The open items are listed at the end.
+cluster is run bc-16, and the top is run top-22 on bc-16's views: top-19's layout with buffers
+and diodes at the clusters' long output nets and its SRAM clocks trimmed against the top timed
+flat, by the top's block_outputs and schedule stages (*Runs top-21 and top-22*). The cluster is
+signed off. The top meets setup and hold in every mode and corner and gives SIGNOFF OPEN: every
+check passes but the crossings row, which sign-off cannot decide. The project's own checks pass
+at both levels. The open items are listed at the end.
 
-The views of bc-16 and top-20 were written and read back: the LEF and GDS read-backs pass, and
+The views of bc-16 and top-22 were written and read back: the LEF and GDS read-backs pass, and
 the timing read-back fails, as on earlier views, because the cluster's model is optimistic at its
 pins. The figures below that name runs bc-14 and top-17, or earlier ones, come from those runs'
 layouts and were not measured again.
@@ -64,7 +65,7 @@ kit's revision.
 
 ``make views`` also writes the skew schedule and the hold-buffer report into ``build/views/``
 from the own timing checks, which read sign-off's parasitics, so it follows ``make signoff``.
-The copies of runs bc-16 and top-20 are *Pennywort-CPT skew schedule* and *Pennywort-CPT hold
+The copies of runs bc-16 and top-22 are *Pennywort-CPT skew schedule* and *Pennywort-CPT hold
 buffers*. ``make views-readback`` reads each view once: the LEFs into OpenROAD, the top's GDS
 with the cluster's in KLayout, and the top timed in OpenSTA with the cluster's models against
 flat timing of the same layout at every cluster pin (*Read-back of the hand-off views*).
@@ -237,16 +238,16 @@ placement. The script fails on a database without a clock tree
      - mean latency at fast (ns)
    * - ``cpt_top``
      - ``clk_core``
-     - 4.109 (run top-20)
-     - 1.791 (run top-20)
+     - 4.117 (run top-22)
+     - 1.791 (run top-22)
    * - ``cpt_top``
      - ``clk_adc``
-     - 1.506 (run top-20)
-     - 0.646 (run top-20)
+     - 1.505 (run top-22)
+     - 0.647 (run top-22)
    * - ``cpt_top``
      - ``clk_host``
-     - 1.507 (run top-20)
-     - 0.664 (run top-20)
+     - 1.511 (run top-22)
+     - 0.665 (run top-22)
    * - ``beam_cluster``
      - ``clk_core``
      - 2.212 (run bc-16)
@@ -254,8 +255,8 @@ placement. The script fails on a database without a clock tree
 
 The top's tree balances its own registers to the clusters' registers, so the top's mean
 ``clk_core`` latency also stands for the cluster registers behind it. From the top's
-``clk_core`` port to the cluster registers, the insertion delay is 4.212 ns on average and
-4.683 ns at most at slow, and 1.819 ns and 2.030 ns at fast (own check, run top-20, sign-off's
+``clk_core`` port to the cluster registers, the insertion delay is 4.226 ns on average and
+4.700 ns at most at slow, and 1.823 ns and 2.037 ns at fast (own check, run top-22, sign-off's
 parasitics), against 5.1 ns. The chip's clock tree balances against these figures. The limits and the 4.3 ns
 working target at slow are in *Pennywort-CPT plan*, Insertion delay and skew.
 
@@ -517,6 +518,18 @@ within 25 um to each cluster input and each gate on a cluster output's net that 
 step was added after run top-11. In run top-12 it added 24 diodes in the first round and 4 in
 the second.
 
+Those diodes do not reach the cluster's own wiring behind an output pin, and the flow does not
+ask them to: the abstract gives each output pin its drivers' diffusion area, which the flow's
+antenna check counts on every layer. Behind the output pins the cluster's wiring climbs to
+Metal4 and joins its driver only at Metal5, and the top's diodes join their nets at whatever
+layer the router chooses. After the patch rounds the top's block_outputs stage
+(``flow/cpt_top_block_outputs.tcl``) therefore gives each cluster output net that runs more than
+150 um on Metal2 or Metal3 a buffer beside the pin, which drives the long wire from Metal1, and
+a diode on the buffer's input, beside it. At run top-22 it did so on 62 of the 156 output nets
+(*Runs top-21 and top-22*). A chip that reads the abstract counts the drivers' diffusion in the
+same way, so a long chip net from a ``cpt_top`` output pin wants a diode or a buffer near the
+pin as well.
+
 The kit's deck, run by sign-off, passes at both levels (bc-8 and top-11). We also run a stricter
 copy of it, in which a diode protects a net only from the layer at which it is already
 connected. Its limit is a cumulative ratio of 200 (Ant.b), and a ratio up to 220 may stand
@@ -567,6 +580,15 @@ connected. Its limit is a cumulative ratio of 200 (Ant.b), and a ratio up to 220
      - 203.1; 643.1 (Metal3 639.7)
      - the first may stand; the second is over 220: 721 um of Metal3 reach one gate, and the
        router joined its diode through Metal4 (*Run top-20*, Stricter antenna deck)
+   * - top-21 (buffers at the long cluster output nets, no diodes)
+     - two in the cluster's cell; 38 gates beside the clusters' output pins
+     - 203.1; up to 912.8 at Metal4
+     - the first may stand; the others are over 220: the buffers' inputs saw the cluster's wiring
+       behind the pin with no diode (*Runs top-21 and top-22*)
+   * - top-22 (buffers and a diode at each buffer's input)
+     - two in the cluster's cell
+     - 203.1
+     - may stand; no net of the top's own (*Runs top-21 and top-22*)
 
 The same holds one level up, since the chip's tools see no gate area behind a ``cpt_top`` input
 pin. We recommend that the chip put a diode beside each ``cpt_top`` input pin that it drives over
@@ -580,10 +602,9 @@ Open items
 The cluster is signed off and the top is not. The items below are listed in
 ``signoff/pending`` with their figures, and the README gives the targets table.
 
-* The stricter antenna deck reads 643.1 on the top's net from ``u_cluster3/meas_data[7]``
-  (run top-20), over the 220 that may stand. Sign-off's antenna check passes it.
-* Sign-off's mutant check gives the top 25 of 30 against 26. None of the five survivors changes
-  a port value (the reasons are in ``signoff/pending``).
+* Sign-off's mutant check passed the top at top-22 (26 of 30), after 25 of 30 at top-19 to
+  top-21 on the same RTL: at top-22 it set one survivor aside by its own rule. None of the four
+  survivors changes a port value, as read from the RTL.
 * Sign-off cannot follow ``rst_core_n`` into the clusters; ``make check-reset-entry`` stands in
   and passes.
 * The top's placement was sensitive to the clusters' views: rebuilt on a cluster whose views
@@ -592,18 +613,18 @@ The cluster is signed off and the top is not. The items below are listed in
   virtual, and met at placement on both sets of views (runs top-16-virtual and top-17). A
   cluster changed for the chip still means a new top (*Runs bc-13 and top-16*, *Runs bc-14 and
   top-17*).
-* ``clk_core`` skew passes at both levels and both corners (runs bc-16 and top-20): it spreads
-  0.468 ns in the cluster and 0.510 ns at the top at slow, against 0.6 ns. Hold at fast is thin
-  in the cluster (+0.0145 ns on one scan hop) and in the top's shift mode (+0.0121 ns on an ADC
-  input into the sample FIFO), as is the top's setup at slow (+0.040 ns).
+* ``clk_core`` skew passes at both levels and both corners (runs bc-16 and top-22): it spreads
+  0.468 ns in the cluster and 0.513 ns at the top at slow, against 0.6 ns. Hold at fast is thin
+  in the cluster (+0.0145 ns on one scan hop) and in the top's shift mode (+0.0178 ns on an ADC
+  input into the sample FIFO).
 * The top's SRAM clocks are set against the top timed flat through the clusters, since the
   cluster's timing model reads them about 0.09 ns late at slow: its clock pin's load sits on the
   net that also starts their skew chains, as one lumped capacitance. A chip that times the top
   with the cluster's model will read those offsets about 0.09 ns later than they are
-  (*Run top-20*).
-* The cluster's timing model of run bc-16 reads up to 0.674 ns of setup slack and 0.140 ns of
-  hold slack more than the flat layout at the cluster pins at slow (0.517 and 0.072 ns at
-  fast, top-20's views), and cannot carry the latency-free bounds (*Read-back of the hand-off views*). The chip
+  (*Run top-20*, *Runs top-21 and top-22*).
+* The cluster's timing model of run bc-16 reads up to 0.650 ns of setup slack and 0.140 ns of
+  hold slack more than the flat layout at the cluster pins at slow (0.499 and 0.072 ns at
+  fast, top-22's views), and cannot carry the latency-free bounds (*Read-back of the hand-off views*). The chip
   should be timed flat through the clusters. The LEF and GDS read-backs pass.
-* The top's TopMetal2 supply straps stop 7.2 um inside the west and east edges (run top-20), and its abstract
+* The top's TopMetal2 supply straps stop 7.2 um inside the west and east edges (run top-22), and its abstract
   obstructs TopMetal2 over the whole macro (see Power). The chip-level connection was not tried.

@@ -116,7 +116,7 @@ top-17,cpt_top,groute,-0.311,-0.727,0.078,0,not run,316264,flow estimate; the sh
 top-17,cpt_top,route,-0.108,,0.022,0,0,,flow extraction at the start of ECO round 1; 50 electrical violations
 top-17,cpt_top,eco,0.094,0,0.011,0,0,318433,sign-off whole run: SIGNOFF OPEN (28 passed; crossings open on the tool row); flow extraction at the starts of rounds 2 and 3: -0.062 and +0.094 ns; round 3 found nothing to trim and kept eco2.odb (cpt_top_top17.rst)
 top-17-trial-c,cpt_top,eco,0.091,0,0.032,0,,316644,trial in a copy: shift hold margin 0.03 ns with 0.07 ns more on the data ports; sign-off slack clocks electrical and routing pass; band utilisation 56.2% still over 56.0% (cpt_top_top17.rst)
-bc-15,beam_cluster,global_place,-0.422,-33.969,-0.574,not run,not run,847269,flow estimate; visit registers in the loop engine (7902c19); synthesis 781,842 um2 with scan twins (40,066 cells); die 946.56 x 2120.58 um
+bc-15,beam_cluster,global_place,-0.422,-33.969,-0.574,not run,not run,847269,"flow estimate; visit registers in the loop engine (7902c19); synthesis 781,842 um2 with scan twins (40,066 cells); die 946.56 x 2120.58 um"
 bc-15,beam_cluster,place,0.057,0,-0.592,not run,not run,849206,flow estimate
 bc-15,beam_cluster,cts,-1.242,-95.235,-2.156,not run,not run,921055,flow estimate; registers at 2.137 ns mean; the skew stage first stopped on the history SRAM's early tap (cpt_top_top18.rst)
 bc-15,beam_cluster,skew,-0.878,-68.599,-0.343,not run,not run,921606,flow estimate; SRAM chains from the clock port at -0.824 and -0.842 ns
@@ -124,13 +124,13 @@ bc-15,beam_cluster,repair,-0.341,-33.5,0.022,not run,not run,955837,flow estimat
 bc-15,beam_cluster,groute,-0.349,-40.808,0.030,0,not run,957568,flow estimate
 bc-15,beam_cluster,eco,0.155,,0.009,,,,flow extraction at the starts of rounds 1 to 3: -0.296 -0.356 +0.155 ns; round 3 found nothing to trim; sign-off then failed electrical on u_loopstate/u_macro/A_DOUT[26] at 112.1 fF against 64 (cpt_top_top18.rst)
 bc-15,beam_cluster,patch,0.119,0,-0.000174,0,0,962490,sign-off whole run: SIGNOFF FAIL (27 passed; failed: slack); the patch stage buffered u_loopstate/u_macro/A_DOUT[26] and rerouted every net; hold -0.000174 ns at fast on the scan input of u_engine/code_phase[4]; electrical passes; mutants 28 of 30 and 19 of 20 (cpt_top_top18.rst)
-top-18,cpt_top,global_place,-77.097,-66443.079,-0.537,not run,not run,253798,flow estimate with virtual repair; on bc-15's patched views; synthesis 243,876 um2 (14,150 cells); die 3866.40 x 2426.76 um
+top-18,cpt_top,global_place,-77.097,-66443.079,-0.537,not run,not run,253798,"flow estimate with virtual repair; on bc-15's patched views; synthesis 243,876 um2 (14,150 cells); die 3866.40 x 2426.76 um"
 top-18,cpt_top,place,0.040,0,-0.543,not run,not run,280557,flow estimate
 top-18,cpt_top,cts,-1.118,-58.654,-0.398,not run,not run,294506,flow estimate; 23 registers fed apart from their leaf
 top-18,cpt_top,repair,0.131,0,0.005,not run,not run,314989,flow estimate; shift hold then +0.095 ns with the 0.1 ns margin
 top-18,cpt_top,groute,0.117,0,0.031,0,not run,321031,flow estimate
-top-18,cpt_top,patch,0.282,0,0.053,0,0,322836,sign-off whole run: SIGNOFF OPEN (26 passed; open: mutants and crossings on their tool rows, levels on the cluster's hold miss); flow extraction at the starts of ECO rounds 1 to 3: +0.072 +0.258 +0.232 ns; the patch stage found no driver over its capacitance limit (cpt_top_top18.rst)
-bc-16,beam_cluster,global_place,-1.044,-46.929,-0.554,not run,not run,847269,flow estimate; core sized for a growth of 1.238 (c379e93); synthesis 781,842 um2 with scan twins (40,066 cells); die 947.52 x 2131.92 um
+top-18,cpt_top,patch,0.282,0,0.053,0,0,322836,"sign-off whole run: SIGNOFF OPEN (26 passed; open: mutants and crossings on their tool rows, levels on the cluster's hold miss); flow extraction at the starts of ECO rounds 1 to 3: +0.072 +0.258 +0.232 ns; the patch stage found no driver over its capacitance limit (cpt_top_top18.rst)"
+bc-16,beam_cluster,global_place,-1.044,-46.929,-0.554,not run,not run,847269,"flow estimate; core sized for a growth of 1.238 (c379e93); synthesis 781,842 um2 with scan twins (40,066 cells); die 947.52 x 2131.92 um"
 bc-16,beam_cluster,place,0.040,0,-0.547,not run,not run,849522,flow estimate
 bc-16,beam_cluster,cts,-1.298,-80.117,-2.220,not run,not run,921561,flow estimate
 bc-16,beam_cluster,skew,-1.291,-43.055,-0.339,not run,not run,921942,flow estimate; SRAM clocks -0.810 ns against -0.80 at slow
@@ -138,7 +138,7 @@ bc-16,beam_cluster,repair,-0.273,-1.816,0.025,not run,not run,956156,flow estima
 bc-16,beam_cluster,groute,-0.286,-2.229,0.027,0,not run,958061,flow estimate
 bc-16,beam_cluster,eco,-0.093,,0.024,,,,flow extraction at the starts of rounds 1 to 3: -0.316 -0.046 -0.093 ns; round 3 found nothing to trim (cpt_top_top19.rst)
 bc-16,beam_cluster,patch,0.233,0,0.0145,0,0,961538,sign-off whole run after the stale hold row was removed: SIGNOFF PASS (28 passed); patch round 1 trimmed g_lane[1].u_correlator/hold24984 from dlygate4sd3 to dlygate4sd2 (flow extraction -0.093 to +0.233 ns); rounds 2 and 3 found nothing (cpt_top_top19.rst)
-top-19,cpt_top,global_place,-76.991,-66549.075,-0.567,not run,not run,253798,flow estimate with virtual repair; on bc-16's views; synthesis 243,876 um2 (14,150 cells); core margin 7 um (c379e93); die 3864.48 x 2430.54 um
+top-19,cpt_top,global_place,-76.991,-66549.075,-0.567,not run,not run,253798,"flow estimate with virtual repair; on bc-16's views; synthesis 243,876 um2 (14,150 cells); core margin 7 um (c379e93); die 3864.48 x 2430.54 um"
 top-19,cpt_top,place,0.041,0,-0.560,not run,not run,280615,flow estimate
 top-19,cpt_top,cts,-0.964,-48.053,-0.377,not run,not run,294971,flow estimate; 37 registers fed apart from their leaf
 top-19,cpt_top,skew,-0.959,-47.891,-0.499,not run,not run,294952,flow estimate
@@ -146,3 +146,5 @@ top-19,cpt_top,repair,0.191,0,0.018,not run,not run,314535,flow estimate
 top-19,cpt_top,groute,0.176,0,0.086,0,not run,322423,flow estimate
 top-19,cpt_top,patch,0.047,0,0.0215,0,0,324449,sign-off whole run: SIGNOFF OPEN (27 passed; open: mutants and crossings on their tool rows); flow extraction at the starts of ECO rounds 1 to 3: +0.200 +0.084 +0.047 ns; the patch stage found nothing to mend; own skew schedule misses at slow by 0.004 ns (cpt_top_top19.rst)
 top-20,cpt_top,schedule,0.040,0,0.0121,0,0,324493,sign-off whole run: SIGNOFF OPEN (27 passed; open: mutants and crossings on their tool rows); top-19 patched database with its SRAM clocks trimmed against flat timing in two rounds (flow extraction at their starts: +0.047 and +0.052 ns setup); own checks all pass (cpt_top_top20.rst)
+top-21,cpt_top,schedule,0.072,0,0.0185,0,0,325387,sign-off whole run: SIGNOFF OPEN (27 passed; open: mutants and crossings on their tool rows); block_outputs stage with 62 buffers and no diodes; stricter antenna deck: 38 gates over 200 up to 912.8 at buffer inputs; own checks stopped unfinished (cpt_top_top22.rst)
+top-22,cpt_top,schedule,0.095,0,0.0178,0,0,325730,sign-off whole run: SIGNOFF OPEN (28 passed; open: crossings on its tool row; mutants 26 of 30 pass); block_outputs stage with 62 buffers and 62 diodes; own checks all pass; stricter antenna deck: no net of the top's own (cpt_top_top22.rst)

@@ -16,16 +16,16 @@ beam_cluster,timed_endpoints,46949
 beam_cluster,wire_length_um,3.33165e+06
 cpt_top,bench_cycles_per_sample,4
 cpt_top,bench_input_msps,31.36
-cpt_top,cell_area_um2,324493
+cpt_top,cell_area_um2,325730
 cpt_top,core_area_um2,9.29956e+06
 cpt_top,die_area_um2,9.39277e+06
 cpt_top,excepted_endpoints,3986
 cpt_top,exceptions,16
-cpt_top,hold_slack_ns,0.012094
+cpt_top,hold_slack_ns,0.017849
 cpt_top,max_delays_ns,52.0527
 cpt_top,period_ns,7.2727
-cpt_top,power_mw,211.719
-cpt_top,setup_slack_ns,0.039827
+cpt_top,power_mw,211.726
+cpt_top,setup_slack_ns,0.094607
 cpt_top,synth_cells,15735
 cpt_top,timed_endpoints,12635
-cpt_top,wire_length_um,1.8085e+06
+cpt_top,wire_length_um,1.80974e+06

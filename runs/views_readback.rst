@@ -348,3 +348,31 @@ The picture is that of top-19: the model is optimistic by up to 0.674 ns on cloc
 at slow and 0.140 ns on hold paths, and by 0.8 to 2.1 ns on the latency-free bounds. The chip
 should be timed flat through the clusters. The failing case (``unchecked_pin``) failed as it
 must.
+
+Views of bc-16 and top-22
+-------------------------
+
+``make views-beam_cluster views-cpt_top`` wrote the top's views from run top-22 in the build of
+its ``make signoff`` (the cluster's views of bc-16 stood), and the four read-back checks of
+``make views-readback`` then ran one after the other on 2026-12-27:
+
+.. code-block:: text
+
+   func, slow_1p08V_125C
+   setup bound      68 paths, hier-flat +1.807 to +2.042 ns, 68 over +0.050 ns
+   setup clocked   428 paths, hier-flat -0.001 to +0.650 ns, 338 over +0.050 ns
+   hold clocked    428 paths, hier-flat -0.502 to +0.140 ns, 90 over +0.050 ns
+   func, fast_1p32V_m40C
+   setup bound      68 paths, hier-flat +0.783 to +0.905 ns, 68 over +0.050 ns
+   setup clocked   428 paths, hier-flat -0.005 to +0.499 ns, 309 over +0.050 ns
+   hold clocked    428 paths, hier-flat -0.347 to +0.072 ns, 12 over +0.050 ns
+   shift, slow_1p08V_125C: setup bound 4 paths +5.641 to +5.724 ns; clocked setup as in func,
+     hold clocked 88 over
+   shift, fast_1p32V_m40C: setup bound 4 paths +2.297 to +2.310 ns; clocked rows as in func
+   VIEWS LEF PASS: 7 LEFs read, abstracts of beam_cluster and cpt_top
+   VIEWS GDS PASS: build/cpt_top/views/cpt_top.gds, every cell defined and filled, beam_cluster as in build/beam_cluster/views/beam_cluster.gds
+
+The picture is that of top-19 and top-20: the model is optimistic by up to 0.650 ns on clocked
+setup paths at slow and 0.140 ns on hold paths, and by 0.8 to 2.1 ns on the latency-free bounds.
+The chip should be timed flat through the clusters. The failing case (``unchecked_pin``)
+failed as it must.
