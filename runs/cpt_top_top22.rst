@@ -26,7 +26,10 @@ cluster output nets.
 
 Both runs ran ``make -j2 signoff SIGNOFF_FLAGS=--record`` at eight threads in a copy of run
 top-20's build folder, so that the stages up to the patch rounds stood and the new stage, the
-schedule stage, the top's GDS, its sign-off and the own checks ran.
+schedule stage, the top's GDS, its sign-off and the own checks ran. In top-21's make the fresh
+clone's file dates also made the cluster's GDS again from the same DEF and ran the cluster's
+sign-off again: SIGNOFF PASS, 28 passed, as at bc-16. For top-22 the cluster's GDS and sign-off
+status were marked current by hand (``touch``), so they stood from that run.
 
 Run top-21: buffers alone
 -------------------------
